@@ -1,0 +1,146 @@
+Saloum-DET reference model
+==========================
+
+The reference model in ``model/saloum_model.py`` is bit-accurate to the specification (doc/plan.rst) for both steppings.
+It runs in two parts.
+A cycle model of ``smp_in``, ``est_rx``, ``coef_unit`` and ``align_ctrl`` takes the samples, estimate beats and ``rst_core_n`` of every cycle and gives the step stream, with each step's kind, set, frame step count and marks.
+The step model then runs the filters, branch metrics, trellis, traceback and space-time decode on that stream and gives the bytes.
+It needs Python 3.11 and NumPy, and all arithmetic is on integers.
+
+You run it on a case folder like this, and it reports whether the bytes match ``expected.hex``:
+
+.. code-block:: text
+
+   python3 model/saloum_model.py tests/cases/overrun [--stepping 1] [--states 16] [--trace FILE]
+
+Test cases
+----------
+
+``python3 model/gen_cases.py --out tests/cases`` writes every case folder, and ``--check`` regenerates them into a scratch folder and fails on any difference.
+``--trace`` also writes one record per step (step, cycle, kind, set, ``k``, the sixteen branch metrics, survivor word and path metrics) to ``/var/cache/saloum/model/<case>.trace``.
+The channel (``model/channel.py``) sends at 30 dB Es/N0, and the generator refuses to write a case unless every frame that the case does not corrupt on purpose decodes without a bit error.
+It also refuses a case in which a mark is replaced before a pointer crosses it, the event queue holds more than EVENTS entries, ``est_ready`` is low outside a reset, or a decoded bit is due to leave within 64 cycles of a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - Cycles
+     - Bytes
+   * - workload
+     - five 3,328-beat frames at the full rate, 16,640 bits counted
+     - 19,704
+     - 2,080
+   * - gaps
+     - random ``smp_tvalid`` gaps with garbage on the bus, estimate beats with random waits
+     - 6,771
+     - 321
+   * - est_late
+     - nine frames, each estimate's last beat EST_LATENCY_MAX cycles after the pilot
+     - 7,703
+     - 576
+   * - overrun
+     - third frame's estimate one cycle later, so the frame is dropped, then a stale copy
+     - 5,617
+     - 257
+   * - core_reset_frame
+     - ``rst_core_n`` low for 3 cycles in mid-frame, ``DRAIN_IDLE`` of 0x40 before it
+     - 9,730
+     - 448
+   * - core_reset_packet
+     - ``rst_core_n`` low for 3 cycles after two beats of a packet
+     - 9,730
+     - 448
+   * - mistag
+     - a stale packet, a mistagged packet, packets of three and five beats
+     - 5,615
+     - 320
+   * - drain
+     - a full drain between two transmissions, and one cut short by new data
+     - 8,281
+     - 386
+   * - topcode
+     - feedback tables at 4094 from above, at 4093, with ``X`` and ``QA`` saturated, and small odd entries
+     - 5,621
+     - 321
+   * - topcode_rounded
+     - the same traffic with the second stepping, whose bytes differ from topcode
+     - 5,621
+     - 321
+
+Every transmission ends with 16 beats after its last frame, so that every bit of the last frame is issued before the drain.
+The steps that those beats add are decoded as part of the last frame and appear in the expected bytes.
+
+The self-test ``python3 model/test_model.py`` covers the table's saturation and rounding at the top code, the modular comparison, the tournament's tie rule, the predecessor tables for 4, 8 and 16 states and a traceback across a mark.
+Each check also runs on a deliberately wrong input and must fail there.
+
+Channel and estimator
+---------------------
+
+Each antenna sends the space-time coded bits as SOQPSK-style symbols, with a quarter turn per bit, pulse ``h0`` on each symbol and pulse ``h1`` on the product of consecutive symbols, at two samples per bit.
+Each path has a complex gain, a delay in bits and a leak of the other antenna at -20 dB, and white Gaussian noise is added before rounding to 10 bits.
+The samples are scaled to about 120 rms per component.
+Es/N0 is the energy of one bit's ``h0`` pulse at the receiver over the complex noise variance per sample.
+
+The estimator oracle fills each packet from the true channel.
+The delays include the filters' group delay of 3 bits, and the gains are scaled so that the larger component is near 1,800.
+``rho``, ``kappa`` and ``xi`` cancel the pulse overlap two bits back, the ``h0`` and ``h1`` overlap and the leak's same-bit term.
+
+Bit error rate
+--------------
+
+The bit error rate was measured with the bit-accurate model at eight states and the base stepping.
+The run used 63 frames of 3,328 bits per point and counted only the data bits that came out as bytes, not the pilot.
+Both paths had equal power, with delays of 2 and 6 bits, and each estimate's last beat came 60 cycles after the pilot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - Data bits
+     - Errors
+     - BER
+   * - 6 dB
+     - 201,600
+     - 3,173
+     - 1.57e-2
+   * - 8 dB
+     - 201,600
+     - 964
+     - 4.78e-3
+   * - 10 dB
+     - 201,600
+     - 297
+     - 1.47e-3
+
+The figures came from this command, with seeds 7, 8 and 9 for the three points (16 s per point):
+
+.. code-block:: text
+
+   python3 model/ber.py --es-n0 6 8 10 --bits 200000 --jobs 3
+
+Note that ``h0`` and ``h1`` correlate strongly (38 against energies of 168 and 10), so one wrong bit also changes its ``h1`` symbol.
+The smallest error distance is therefore below that of an isolated pulse.
+A leak in quadrature to the path's gain also reaches the derotated output through the one-bit overlap of ``h0``, and ``xi`` does not cancel it.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the reading below.
+The cases are built so that most of these readings do not change a byte.
+
+#. The core is in reset in cycle ``c`` when ``rst_core_n`` was low at edge ``c - 2``. A beat or estimate beat in the first cycle after that is accepted. The core is out of reset at cycle 0, because the testbench writes its registers before then. Every case is idle in its first 16 cycles.
+#. A set is ready ``COEF_LATENCY - 1`` cycles after ``coef_unit`` takes its packet, that is, in cycle ``t_last + COEF_LATENCY`` when the packet is taken in the cycle after its last beat. EST_LATENCY_MAX is derived from that figure. ``coef_unit`` can take the next packet ``COEF_LATENCY`` cycles after it took the previous one.
+#. A frame's first step is issued in the cycle in which its set becomes ready, if its beat condition holds then.
+#. The expected frame is a register. Each frame start loads it, and pairing or dropping that frame clears it.
+#. A packet is checked when its last beat is accepted, against the expected frame including a frame start in the same cycle. Only paired packets take a buffer entry, and ``est_ready`` is low while two paired packets wait for ``coef_unit``.
+#. A packet that was paired with a frame that is dropped before ``coef_unit`` takes it is still computed, and its set is freed when it is done.
+#. When both sets are free, ``coef_unit`` uses set 0.
+#. The set that was active before a frame start is freed in the cycle in which step ``n0 + SET_RELEASE`` is issued (filler steps count), and ``coef_unit`` can use it from the next cycle.
+#. The 257th-beat rule applies to every recorded frame that has not started.
+#. The first filler step of a drain is issued in cycle ``t + DRAIN_IDLE + 1``, where ``t`` is the cycle of the last real step.
+#. A core reset returns ``DRAIN_IDLE`` to 0x400, because the register file is in the core domain. The value in ``params.hex`` applies only until the first core reset.
+#. A mark is recorded when the step after it is issued. A pointer uses it if fewer than MARKS newer marks were recorded by the step in which the pointer reads the word above it.
+#. ``coef_unit`` writes the table entries in index order, so FB_LAST holds ``T[15]`` of the last packet taken.
+#. The last ``max(dA, dB)`` steps of a frame need beats after the frame, so at the end of a transmission they wait for the next one. They are then issued as part of the old frame, after a restart, and are decoded from the new transmission's beats.

@@ -1,0 +1,427 @@
+#!/usr/bin/env python3
+# Saloum-DET test case generator
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from channel import Frame, frame_bits, make_link, oracle, transmit  # noqa: E402
+from saloum_model import (DECODE_LAG, DRAIN_IDLE_RESET, EST_LATENCY_MAX, PILOT_BITS,  # noqa: E402
+                          Stimulus, coefficient_set, run_model, write_case, write_trace)
+
+IDLE_START = 16
+TAIL = 200
+TRACE_FOLDER = Path("/var/cache/saloum/model")
+CASE_FILES = ("params.hex", "samples.hex", "estimates.hex", "expected.hex", "README.txt")
+
+
+@dataclass
+class Timeline:
+    """Cycle-by-cycle stimulus as the bench drives it."""
+    rng: np.random.Generator
+    drain_idle: int = DRAIN_IDLE_RESET
+    stepping: int = 0
+    reset_n: list = field(default_factory=list)
+    valid: list = field(default_factory=list)
+    user: list = field(default_factory=list)
+    samples: list = field(default_factory=list)
+    estimates: list = field(default_factory=list)
+    frames: dict = field(default_factory=dict)
+    next_tag: int = 1
+
+    @property
+    def cycle(self):
+        return len(self.valid)
+
+    def idle(self, count, garbage=False):
+        for _ in range(count):
+            self.reset_n.append(1)
+            self.valid.append(0)
+            if garbage:
+                self.user.append(int(self.rng.integers(0, 512)))
+                self.samples.append(self.rng.integers(-512, 512, 8))
+            else:
+                self.user.append(0)
+                self.samples.append(np.zeros(8, dtype=np.int64))
+
+    def new_frames(self, count, length):
+        frames = []
+        for _ in range(count):
+            frame = Frame(self.next_tag, frame_bits(self.rng, length))
+            self.next_tag = (self.next_tag + 1) & 0xFF
+            self.frames[frame.tag] = frame
+            frames.append(frame)
+        return frames
+
+    def send(self, link, frames, gap_rate=0.0, gap_max=0, pause=None):
+        """Drives one transmission; returns the cycle of every beat."""
+        transmission = transmit(link, frames, self.rng)
+        starts = dict(zip(transmission.frame_beats, frames))
+        cycles = []
+        for beat, row in enumerate(transmission.samples):
+            if pause is not None and beat == pause[0]:
+                self.idle(pause[1])
+            if gap_rate and self.rng.random() < gap_rate:
+                self.idle(int(self.rng.integers(1, gap_max + 1)), garbage=True)
+            frame = starts.get(beat)
+            cycles.append(self.cycle)
+            self.reset_n.append(1)
+            self.valid.append(1)
+            self.user.append(0x100 | frame.tag if frame is not None else int(self.rng.integers(0, 256)))
+            self.samples.append(row)
+        transmission.cycles = cycles
+        return transmission
+
+    def pilot_cycle(self, transmission, index):
+        return transmission.cycles[transmission.pilot_last_beats[index]]
+
+    def estimate(self, estimate, last_cycle, last_beat=3, spacing=None):
+        """Queues a packet whose est_last beat is due in last_cycle."""
+        words = estimate.beats() + [0] * max(0, last_beat - 3)
+        words = words[:last_beat + 1]
+        spacing = spacing or [1] * last_beat
+        earliest = [last_cycle]
+        for gap in reversed(spacing):
+            earliest.insert(0, earliest[0] - gap)
+        for index, word in enumerate(words):
+            self.estimates.append((earliest[index], int(index == last_beat), word))
+
+    def pulse_reset(self, cycle, length):
+        for c in range(cycle, cycle + length):
+            self.reset_n[c] = 0
+
+    def stimulus(self, run_cycles=0):
+        self.estimates.sort(key=lambda item: item[0])
+        return Stimulus(
+            reset_n=np.array(self.reset_n, dtype=np.int64),
+            valid=np.array(self.valid, dtype=np.int64),
+            user=np.array(self.user, dtype=np.int64),
+            samples=np.array(self.samples, dtype=np.int64).reshape(-1, 8),
+            est_data=[item[2] for item in self.estimates],
+            est_last=[item[1] for item in self.estimates],
+            est_earliest=[item[0] for item in self.estimates],
+            drain_idle=self.drain_idle, stepping=self.stepping, run_cycles=run_cycles)
+
+
+@dataclass
+class Case:
+    name: str
+    timeline: Timeline
+    description: str
+    counted: bool = False
+    dirty: set = field(default_factory=set)
+    overruns: int = 0
+    resets: int = 0
+    other_stepping: int = None
+
+
+def quiet_link(seed, delay_a=2, delay_b=6):
+    rng = np.random.default_rng(seed)
+    phase_a = float(rng.uniform(-np.pi, np.pi))
+    phase_b = phase_a + float(rng.uniform(-1.0, 1.0))
+    return make_link(phase_a, phase_b, delay_a, delay_b, es_n0_db=30.0)
+
+
+def send_with_estimates(timeline, link, frames, latency, **send_options):
+    transmission = timeline.send(link, frames, **send_options)
+    latencies = latency if isinstance(latency, list) else [latency] * len(frames)
+    for index, frame in enumerate(frames):
+        last = timeline.pilot_cycle(transmission, index) + latencies[index]
+        timeline.estimate(oracle(link, frame.tag), last)
+    return transmission
+
+
+# Cases
+
+def case_workload():
+    timeline = Timeline(np.random.default_rng(101))
+    link = quiet_link(1, 3, 7)
+    timeline.idle(IDLE_START)
+    send_with_estimates(timeline, link, timeline.new_frames(5, 3328), 60)
+    return Case("workload", timeline, "five 3,328-beat frames at the full sample rate, then a drain",
+                counted=True)
+
+
+def case_gaps():
+    timeline = Timeline(np.random.default_rng(102))
+    link = quiet_link(2, 5, 1)
+    timeline.idle(IDLE_START)
+    frames = timeline.new_frames(5, 512)
+    transmission = timeline.send(link, frames, gap_rate=0.15, gap_max=6)
+    rng = timeline.rng
+    for index, frame in enumerate(frames):
+        spacing = [int(rng.integers(1, 12)) for _ in range(3)]
+        last = timeline.pilot_cycle(transmission, index) + int(rng.integers(10, EST_LATENCY_MAX + 1))
+        timeline.estimate(oracle(link, frame.tag), last, spacing=spacing)
+    return Case("gaps", timeline, "random smp_tvalid gaps with garbage on the bus, and estimates with random waits")
+
+
+def case_est_late():
+    timeline = Timeline(np.random.default_rng(103))
+    link = quiet_link(3, 0, 12)
+    timeline.idle(IDLE_START)
+    send_with_estimates(timeline, link, timeline.new_frames(9, 512), EST_LATENCY_MAX)
+    return Case("est_late", timeline, "every estimate's last beat exactly EST_LATENCY_MAX cycles after the pilot")
+
+
+def case_overrun():
+    timeline = Timeline(np.random.default_rng(104))
+    link = quiet_link(4, 4, 2)
+    timeline.idle(IDLE_START)
+    frames = timeline.new_frames(5, 512)
+    transmission = send_with_estimates(timeline, link, frames, [50, 60, EST_LATENCY_MAX + 1, 50, 50])
+    late = timeline.pilot_cycle(transmission, 2) + 200
+    timeline.estimate(oracle(link, frames[2].tag), late)
+    return Case("overrun", timeline, "third frame's estimate one cycle past the limit, then a stale copy of it",
+                dirty={frames[2].tag}, overruns=1)
+
+
+def case_core_reset(name, in_packet):
+    timeline = Timeline(np.random.default_rng(105 if in_packet else 106))
+    timeline.drain_idle = 0x40
+    link = quiet_link(5 if in_packet else 6, 2, 9)
+    timeline.idle(IDLE_START)
+    send_with_estimates(timeline, link, timeline.new_frames(3, 512), 40)
+    timeline.idle(0x40 + 2000)
+
+    frames = timeline.new_frames(6, 512)
+    transmission = send_with_estimates(timeline, link, frames, 40)
+    if in_packet:
+        cycle = timeline.pilot_cycle(transmission, 1) + 40 - 3
+        description = "rst_core_n low for 3 cycles after the second beat of an estimate packet"
+    else:
+        cycle = transmission.cycles[512 + 260]
+        description = "rst_core_n low for 3 cycles in the middle of a frame"
+    timeline.pulse_reset(cycle, 3)
+    return Case(name, timeline, description + ", then decoding resumes at the next whole frame",
+                dirty={frames[0].tag, frames[1].tag}, resets=1)
+
+
+def case_mistag():
+    timeline = Timeline(np.random.default_rng(107))
+    link = quiet_link(7, 6, 3)
+    timeline.idle(IDLE_START)
+    frames = timeline.new_frames(5, 512)
+    transmission = send_with_estimates(timeline, link, frames, 50)
+    pilot = [timeline.pilot_cycle(transmission, index) for index in range(len(frames))]
+
+    # Stale, mistagged and wrongly cut packets ahead of the right ones
+    timeline.estimate(oracle(link, frames[0].tag), pilot[1] + 10)
+    timeline.estimate(oracle(link, frames[2].tag ^ 0x5A), pilot[2] + 10)
+    timeline.estimate(oracle(link, frames[3].tag), pilot[3] + 10, last_beat=2)
+    timeline.estimate(oracle(link, frames[3].tag), pilot[3] + 25, last_beat=4)
+    return Case("mistag", timeline, "a stale packet, a mistagged packet, and packets of three and five beats")
+
+
+def case_drain():
+    timeline = Timeline(np.random.default_rng(108))
+    timeline.drain_idle = 0x100
+    link = quiet_link(8, 1, 4)
+    timeline.idle(IDLE_START)
+    send_with_estimates(timeline, link, timeline.new_frames(3, 512), 45)
+    timeline.idle(0x100 + 2000)
+
+    link = quiet_link(9, 7, 2)
+    send_with_estimates(timeline, link, timeline.new_frames(3, 512), 45, pause=(512 + 300, 0x100 + 400))
+    return Case("drain", timeline, "a full drain between two transmissions and one drain cut short by new data")
+
+
+def residual_pair(power_a, power_b, want_sum, want_difference):
+    """Residuals rho_a, rho_b whose table values meet both conditions."""
+    rho = np.arange(-2048, 2048, dtype=np.int64)
+    for rho_a in range(2047, 0, -1):
+        total = rho_a * power_a + rho * power_b
+        difference = rho_a * power_a - rho * power_b
+        good = want_sum(total >> 19) & want_difference(difference >> 19)
+        if good.any():
+            return rho_a, int(rho[good.argmax()])
+    raise ValueError("no residual pair found")
+
+
+def odd(values):
+    return (values & 1).astype(bool)
+
+
+def topcode_estimates(link, tags):
+    """Packets at the top code, at 4093 with saturated terms, and with small gains and odd entries."""
+    packets = [oracle(link, tag) for tag in tags]
+    power_a = sum(value * value for value in packets[0].gain_a)
+    power_b = sum(value * value for value in packets[0].gain_b)
+
+    # Saturate at the top code
+    packets[0].rho_a, packets[0].rho_b = residual_pair(
+        power_a, power_b, lambda t: t >= 4095, lambda t: odd(t) & (abs(t) < 4094))
+
+    # Reach 4093, which rounds up to the top word
+    packets[1].rho_a, packets[1].rho_b = residual_pair(
+        power_a, power_b, lambda t: t == 4093, lambda t: t == t)
+    packets[1].kappa_a = 2047
+    packets[1].xi = -2048
+
+    # Small gains, so that one unit of feedback decides
+    small = packets[2]
+    small.gain_a = tuple(value // 40 for value in small.gain_a)
+    small.gain_b = tuple(value // 40 for value in small.gain_b)
+    small_a = sum(value * value for value in small.gain_a)
+    small_b = sum(value * value for value in small.gain_b)
+    small.rho_a, small.rho_b = residual_pair(
+        small_a, small_b, lambda t: odd(t) & (t < 16), lambda t: odd(t) & (abs(t) < 16))
+    return packets
+
+
+def case_topcode(name, stepping):
+    timeline = Timeline(np.random.default_rng(109))
+    timeline.stepping = stepping
+    link = quiet_link(10, 3, 5)
+    timeline.idle(IDLE_START)
+    frames = timeline.new_frames(5, 512)
+    transmission = timeline.send(link, frames)
+    special = topcode_estimates(link, [frame.tag for frame in frames[1:4]])
+    for index, frame in enumerate(frames):
+        estimate = special[index - 1] if 1 <= index <= 3 else oracle(link, frame.tag)
+        timeline.estimate(estimate, timeline.pilot_cycle(transmission, index) + 55)
+    tables = [coefficient_set(estimate, stepping).truncation for estimate in special]
+    assert max(tables[0]) == 4094 and 4093 in tables[1] and any(value & 1 for value in tables[2])
+    stepping_name = "rounded (second stepping)" if stepping else "truncated (base stepping)"
+    return Case(name, timeline, f"feedback tables at the top code, at 4093 and at small odd values, "
+                f"{stepping_name}", dirty={frame.tag for frame in frames[1:4]}, other_stepping=1 - stepping)
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "gaps": case_gaps,
+    "est_late": case_est_late,
+    "overrun": case_overrun,
+    "core_reset_frame": lambda: case_core_reset("core_reset_frame", False),
+    "core_reset_packet": lambda: case_core_reset("core_reset_packet", True),
+    "mistag": case_mistag,
+    "drain": case_drain,
+    "topcode": lambda: case_topcode("topcode", 0),
+    "topcode_rounded": lambda: case_topcode("topcode_rounded", 1),
+}
+
+
+# Checks on the model's run
+
+def bit_errors(case, result):
+    """Decoded frame bits against the bits sent, for every frame not marked dirty."""
+    tags = {}
+    for epoch in result.control.epochs:
+        for frame in epoch.frames:
+            tags[frame.serial] = frame.tag
+    errors = 0
+    counted = 0
+    for serial, bits in result.decoded.frame_bits.items():
+        tag = tags[serial]
+        if tag in case.dirty:
+            continue
+        sent = case.timeline.frames[tag].bits
+        for k, bit in bits:
+            if k < len(sent):
+                counted += 1
+                errors += bit != sent[k]
+    return errors, counted
+
+
+def in_flight_at_reset(result):
+    """Bits that leave within 64 cycles before a core reset, whose byte timing the model cannot place."""
+    problems = []
+    epochs = result.control.epochs
+    for epoch in epochs[:-1]:
+        steps = epoch.steps
+        for number in range(DECODE_LAG, len(steps)):
+            if steps[number].cycle > epoch.last_cycle - 64 and not steps[number - DECODE_LAG].filler:
+                problems.append(f"epoch {epoch.index}: step {number - DECODE_LAG} leaves just before the reset")
+                break
+    return problems
+
+
+def build(name, trace=False):
+    case = BUILDERS[name]()
+    timeline = case.timeline
+    timeline.idle(8)
+    stimulus = timeline.stimulus(run_cycles=timeline.cycle + 4 * DRAIN_IDLE_RESET + 2000)
+    result = run_model(stimulus, trace=trace)
+
+    # Stop the run shortly after the last step
+    last_step = max((epoch.steps[-1].cycle for epoch in result.control.epochs if epoch.steps), default=0)
+    stimulus.run_cycles = max(stimulus.cycles, last_step + TAIL)
+
+    problems = list(result.warnings) + list(result.errors) + in_flight_at_reset(result)
+    overruns = sum(len(epoch.overruns) for epoch in result.control.epochs)
+    if overruns != case.overruns:
+        problems.append(f"{overruns} overruns, {case.overruns} intended")
+    if len(result.control.epochs) != case.resets + 1:
+        problems.append(f"{len(result.control.epochs) - 1} core resets seen, {case.resets} intended")
+    errors, counted = bit_errors(case, result)
+    if errors:
+        problems.append(f"{errors} bit errors in {counted} clean bits")
+    if not result.data:
+        problems.append("no bytes decoded")
+    if case.other_stepping is not None and run_model(stimulus, stepping=case.other_stepping).data == result.data:
+        problems.append("the other stepping gives the same bytes")
+    return case, stimulus, result, problems, counted
+
+
+def write(folder, name, trace=False):
+    case, stimulus, result, problems, counted = build(name, trace)
+    if problems:
+        for line in problems[:10]:
+            print(f"  {name}: {line}")
+        raise SystemExit(f"{name}: the model run does not meet the case's intent")
+    target = Path(folder) / name
+    counted_bits = 8 * len(result.data) if case.counted else 0
+    write_case(target, stimulus, result.data, counted_bits)
+    summary = ", ".join(f"{key} {value}" for key, value in result.summary().items())
+    (target / "README.txt").write_text(
+        f"Generated by model/gen_cases.py (python3 model/gen_cases.py --out tests/cases): "
+        f"{case.description}; {summary}.\n")
+    if trace:
+        TRACE_FOLDER.mkdir(parents=True, exist_ok=True)
+        write_trace(TRACE_FOLDER / f"{name}.trace", result)
+    print(f"{name}: {stimulus.cycles} cycles, run {stimulus.run_cycles}, {len(stimulus.est_data)} estimate beats, "
+          f"{len(result.data)} bytes, {counted} clean bits without error, {summary}")
+
+
+def check(reference, names):
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            write(scratch, name)
+        failed = 0
+        for name in names:
+            for file_name in CASE_FILES:
+                fresh = Path(scratch) / name / file_name
+                kept = Path(reference) / name / file_name
+                if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
+                    print(f"differs: {name}/{file_name}")
+                    failed += 1
+    if failed:
+        raise SystemExit(f"{failed} case files differ from the generator's output")
+    print(f"{len(names)} cases match the generator")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Saloum-DET test cases")
+    parser.add_argument("--out", default="tests/cases", help="case folder")
+    parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare")
+    parser.add_argument("--only", nargs="+", choices=sorted(BUILDERS), help="cases to write")
+    parser.add_argument("--trace", action="store_true", help=f"write per-step records under {TRACE_FOLDER}")
+    args = parser.parse_args()
+
+    names = args.only or list(BUILDERS)
+    if args.check:
+        check(args.out, names)
+        return
+    for name in names:
+        write(args.out, name, args.trace)
+
+
+if __name__ == "__main__":
+    main()

@@ -343,6 +343,76 @@ After the reset, ``csr_front`` starts no new request until the core's acknowledg
 The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1).
 In test mode the reset synchronizers pass the reset port directly and every clock gate is enabled by ``scan_en``.
 
+Floorplan
+---------
+
+The outline is an L.
+The recovery block sits in a notch at the northeast corner, 40% of the width by 40% of the height.
+Every macro is placed unrotated or mirrored about the x axis (R0 or MX), so that its Metal4 supply pins run vertically and the horizontal Metal5 grid crosses them.
+The east arm must then hold a 702.83 um two-port macro with its halos, so the outline is wider than tall.
+
+.. code-block:: text
+
+    y=H  +-----------------------------------+
+         |  [ align A, C1  R0, pins down ]   |
+         |  ..... channel .....  mf_bank A  <| smp_*        notch
+         |  [ align A, C0  MX, pins up   ]   |              (recovery block)
+         |                           throat <| clk_core, rst_core_n
+         |            bm  acs  coef          +---------- est_* --------------+ y=0.6H
+         |                                    throat  est_rx  mf_bank B      |
+   byte_*|  [sv][sv][sv]                     [ align B, C0  MX, pins up   ]  |
+         |   traceback, reorder              ..... channel .....             |
+         |  [sv][sv][sv]   st_decode         [ align B, C1  R0, pins down ]  |
+         |        csr_front  csr_regs                                        |
+    y=0  +----------------- csr_*, scan_*, clk_csr, rst_csr_n ---------------+
+        x=0                                x=0.6W                          x=W
+
+Path A's alignment pair sits in the north arm and path B's pair in the east arm.
+A macro's signal pins all lie on one long edge, so each pair faces its pins across a channel of at least 40 um that opens toward the inner corner of the notch.
+``bm_unit``, ``acs_array`` and ``coef_unit`` sit at the inner corner, where the read data of all four macros and the coefficient sets meet.
+The filter banks sit at the inner ends of the arms beside the sample pins.
+The survivor banks form two rows of three between the loop and the west edge, with their pins facing a shared channel in which the traceback pointers sit.
+``st_decode`` is at the west edge beside ``byte_*``, and the register port is at the south edge.
+
+An alignment macro's clock-to-output is about 5.3 ns at the slow corner (5.1 ns for a survivor macro), which leaves about 1 ns of a cycle.
+Every macro output is therefore captured by a register at its pin with no logic before it, and a second register stage carries the data to the logic.
+
+Clock tree and power grid
+-------------------------
+
+``clk_core`` enters at the inner corner.
+The tree is built with leaf clusters of at most eight sinks, since the library's fanout limit of 8 binds the clock too.
+It has fourteen macro clock sinks: ``A_CLK`` and ``B_CLK`` of each two-port macro, which share a leaf cluster, and ``A_CLK`` of each survivor macro.
+The BIST clocks are tied in the wrappers.
+``clk_csr`` has its own small tree at the south edge.
+
+Metal1 follow-pins run horizontally.
+Horizontal Metal5 stripes cross the standard-cell rows and, as a macro grid, the SRAMs' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
+Vertical TopMetal1 stripes join the Metal5 stripes and are the block's supply pins.
+TopMetal2 belongs to the chip and carries nothing of the block, and signals route on Metal1 to Metal5.
+The chip feeds the TopMetal1 stripes from its horizontal TopMetal2 straps at the pitch that the integration notes state, and the static drop must stay under 3% of the supply on each rail.
+
+Scan and spare cells
+--------------------
+
+Full scan uses eight chains.
+Chains 0 to 6 hold the core registers and are balanced, and chain 7 holds the register-clock registers, so no chain crosses clocks.
+Chains are stitched by location after global placement, and none ends on a synchronizer's first stage.
+
+Spare cells take 3% of the standard-cell area, in groups on a grid so that every logic cell lies within 50 um of a group.
+Each group holds inverting gates, an XOR and an AOI or OAI cell.
+A cluster of at least twelve XOR2 and eleven AND2 spares sits within 20 um of the truncation register in ``coef_unit``.
+Groups near ``coef_unit`` and ``csr_regs`` also hold a scan flip-flop whose clock pin is on a leaf of the core tree and whose inputs are tied, so it is in no chain.
+
+Second stepping
+---------------
+
+The second stepping changes metal only and uses spare cells.
+All layers through Cont, base fill included, stay identical, and no cell is added or moved.
+
+- The feedback table word is rounded to nearest: a 12-bit increment of ``T >>> 1`` by the half bit, from twelve XOR2 and eleven AND2 spares between the truncation register and the table. The base leaves at least 5 ns of slack on that path at the slow corner.
+- STATUS bit 0 becomes a sticky overrun bit, set by ``align_ctrl``'s overrun event and cleared by writing one. It uses a spare scan flip-flop near ``csr_regs``, which joins the nearest core chain by metal.
+
 Constants
 ---------
 

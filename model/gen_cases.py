@@ -144,8 +144,9 @@ def case_workload():
     timeline = Timeline(np.random.default_rng(101))
     link = quiet_link(1, 3, 7)
     timeline.idle(IDLE_START)
-    send_with_estimates(timeline, link, timeline.new_frames(5, 3328), 60)
-    return Case("workload", timeline, "five 3,328-beat frames at the full sample rate, then a drain",
+    timeline.drain_idle = 0x40
+    send_with_estimates(timeline, link, timeline.new_frames(10, 3328), 60)
+    return Case("workload", timeline, "ten 3,328-beat frames at the full sample rate, then a drain after 64 idle cycles",
                 counted=True)
 
 

@@ -212,6 +212,7 @@ Byte stream
 -----------
 
 ``byte_valid`` is high for one cycle with each byte, and there is no back-pressure.
+``byte_data`` holds the last byte until the next one, and is zero after a core reset.
 Frames start on a byte boundary, and the bytes of a frame follow in order.
 Filler steps of a drain give no byte.
 

@@ -7,7 +7,7 @@ A cycle model of ``smp_in``, ``est_rx``, ``coef_unit`` and ``align_ctrl`` takes 
 The step model then runs the filters, branch metrics, trellis, traceback and space-time decode on that stream and gives the bytes.
 It needs Python 3.11 and NumPy, and all arithmetic is on integers.
 
-You run it on a case folder like this, and it reports whether the bytes match ``expected.hex``:
+You run it on a case folder like this, and it reports whether the bytes match ``expected.hex`` and the final register values match ``params.hex``:
 
 .. code-block:: text
 
@@ -19,6 +19,11 @@ Test cases
 ``python3 model/gen_cases.py --out tests/cases`` writes every case folder, and ``--check`` regenerates them into a scratch folder and fails on any difference.
 ``--trace`` also writes one record per step (step, cycle, kind, set, ``k``, the sixteen branch metrics, survivor word and path metrics) to ``/var/cache/saloum/model/<case>.trace``.
 The channel (``model/channel.py``) sends at 30 dB Es/N0, and the generator refuses to write a case unless every frame that the case does not corrupt on purpose decodes without a bit error.
+The drain case is the exception.
+It runs at 5 dB Es/N0, so that small changes of a metric, a coefficient or a mark's best state flip decisions, and its expected bytes hold the bit errors that the model computes exactly.
+Its first frame is silent, starts on the first beat after reset and has a packet with zero delays, so its first steps read filter outputs that include the history a reset clears.
+The generator reruns the model with each path's I or Q history starting at -1 instead of zero, and refuses the case unless the bytes change every time.
+The frame's last beat leaves states 6 and 7 tied at the best metric when the drain records its mark, so the mark's tie rule decides the frame's last byte, and the generator checks that tie as well.
 It also refuses a case in which a mark is replaced before a pointer crosses it, the event queue holds more than EVENTS entries, ``est_ready`` is low outside a reset, or a decoded bit is due to leave within 64 cycles of a core reset.
 
 .. list-table::
@@ -29,9 +34,9 @@ It also refuses a case in which a mark is replaced before a pointer crosses it, 
      - Cycles
      - Bytes
    * - workload
-     - five 3,328-beat frames at the full rate, 16,640 bits counted
-     - 19,704
-     - 2,080
+     - ten 3,328-beat frames at the full rate, 33,280 bits counted
+     - 35,384
+     - 4,160
    * - gaps
      - random ``smp_tvalid`` gaps with garbage on the bus, estimate beats with random waits
      - 6,771
@@ -57,9 +62,9 @@ It also refuses a case in which a mark is replaced before a pointer crosses it, 
      - 5,615
      - 320
    * - drain
-     - a full drain between two transmissions, and one cut short by new data
-     - 8,281
-     - 386
+     - at 5 dB, a silent frame whose last beat ties states 6 and 7 at the best metric, full drains, a drain cut short by new data with gaps, an overrun, and a frame whose set is ready before its first words are written
+     - 15,784
+     - 614
    * - topcode
      - feedback tables at 4094 from above, at 4093, with ``X`` and ``QA`` saturated, and small odd entries
      - 5,621
@@ -69,11 +74,46 @@ It also refuses a case in which a mark is replaced before a pointer crosses it, 
      - 5,621
      - 321
 
-Every transmission ends with 16 beats after its last frame, so that every bit of the last frame is issued before the drain.
+The Cycles column is the run length in line 6 of ``params.hex``.
+Every transmission from the channel ends with 16 beats after its last frame, so that every bit of the last frame is issued before the drain.
 The steps that those beats add are decoded as part of the last frame and appear in the expected bytes.
 
 The self-test ``python3 model/test_model.py`` covers the table's saturation and rounding at the top code, the modular comparison, the tournament's tie rule, the predecessor tables for 4, 8 and 16 states and a traceback across a mark.
 Each check also runs on a deliberately wrong input and must fail there.
+
+Case files
+----------
+
+Every file in a case folder is plain hex text with one value per line, which ``$readmemh`` reads.
+``samples.hex`` holds one line of 23 digits per core cycle, with ``rst_core_n`` in bit 90, ``smp_tvalid`` in bit 89, ``smp_tuser`` in bits 88:80 and ``smp_tdata`` in bits 79:0.
+``estimates.hex`` holds one line of 25 digits per estimate beat, with ``est_last`` in bit 96, the earliest cycle at which the testbench may present the beat in bits 95:64 and ``est_data`` in bits 63:0.
+``expected.hex`` holds one byte per line.
+``params.hex`` holds one 32-bit value per line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Value
+   * - 0
+     - lines in ``samples.hex`` (cycles)
+   * - 1
+     - lines in ``estimates.hex`` (beats)
+   * - 2
+     - lines in ``expected.hex`` (bytes)
+   * - 3
+     - ``DRAIN_IDLE`` that the bench writes before the traffic
+   * - 4
+     - stepping, 0 for the base and 1 for the second stepping
+   * - 5
+     - data bits that the throughput figure counts, 0 if the case is not for throughput
+   * - 6
+     - run length in cycles
+   * - 7 to 11
+     - final FRAMES, EST_DISCARDS, ST_MISMATCH, BYTES and FB_LAST (bits 12:0), as counted since the last core reset
+
+The final register values leave out the one-beat packets that the testbench adds on its own.
+``README.txt`` says how the case was made and is not read by the testbench.
 
 Channel and estimator
 ---------------------

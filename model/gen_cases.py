@@ -14,10 +14,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import Frame, frame_bits, make_link, oracle, transmit  # noqa: E402
 from saloum_model import (DECODE_LAG, DRAIN_IDLE_RESET, EST_LATENCY_MAX, PILOT_BITS,  # noqa: E402
-                          Stimulus, coefficient_set, run_model, write_case, write_trace)
+                          Estimate, Stimulus, coefficient_set, run_model, write_case, write_trace)
 
 IDLE_START = 16
 TAIL = 200
+QUIET_ES_N0_DB = 30.0
+NOISY_ES_N0_DB = 5.0
+HISTORY_KEYS = ("AI", "AQ", "BI", "BQ")
+SILENT_LAST_Q = 44
 TRACE_FOLDER = Path("/var/cache/saloum/model")
 CASE_FILES = ("params.hex", "samples.hex", "estimates.hex", "expected.hex", "README.txt")
 
@@ -60,14 +64,14 @@ class Timeline:
             frames.append(frame)
         return frames
 
-    def send(self, link, frames, gap_rate=0.0, gap_max=0, pause=None):
+    def send(self, link, frames, gap_rate=0.0, gap_max=0, pauses=None):
         """Drives one transmission; returns the cycle of every beat."""
         transmission = transmit(link, frames, self.rng)
         starts = dict(zip(transmission.frame_beats, frames))
         cycles = []
         for beat, row in enumerate(transmission.samples):
-            if pause is not None and beat == pause[0]:
-                self.idle(pause[1])
+            if pauses and beat in pauses:
+                self.idle(pauses[beat])
             if gap_rate and self.rng.random() < gap_rate:
                 self.idle(int(self.rng.integers(1, gap_max + 1)), garbage=True)
             frame = starts.get(beat)
@@ -78,6 +82,17 @@ class Timeline:
             self.samples.append(row)
         transmission.cycles = cycles
         return transmission
+
+    def send_silent(self, frame, last_row):
+        """Drives one frame of zero samples whose last beat carries last_row; returns the cycle of every beat."""
+        cycles = []
+        for beat in range(len(frame.bits)):
+            cycles.append(self.cycle)
+            self.reset_n.append(1)
+            self.valid.append(1)
+            self.user.append(0x100 | frame.tag if beat == 0 else 0)
+            self.samples.append(np.array(last_row if beat == len(frame.bits) - 1 else [0] * 8, dtype=np.int64))
+        return cycles
 
     def pilot_cycle(self, transmission, index):
         return transmission.cycles[transmission.pilot_last_beats[index]]
@@ -120,13 +135,22 @@ class Case:
     overruns: int = 0
     resets: int = 0
     other_stepping: int = None
+    noisy: bool = False
+    history_check: bool = False
+    first_mark_ties: list = None
 
 
-def quiet_link(seed, delay_a=2, delay_b=6):
+def quiet_link(seed, delay_a=2, delay_b=6, es_n0_db=QUIET_ES_N0_DB):
     rng = np.random.default_rng(seed)
     phase_a = float(rng.uniform(-np.pi, np.pi))
     phase_b = phase_a + float(rng.uniform(-1.0, 1.0))
-    return make_link(phase_a, phase_b, delay_a, delay_b, es_n0_db=30.0)
+    return make_link(phase_a, phase_b, delay_a, delay_b, es_n0_db=es_n0_db)
+
+
+def silent_estimate(tag):
+    """Packet with zero delays, equal gains and no cross terms, for a frame of silent beats."""
+    return Estimate(tag=tag, delay_a=0, delay_b=0, gain_a=(1500, 1500), gain_b=(1500, 1500),
+                    rho_a=0, rho_b=0, kappa_a=0, kappa_b=0, xi=0)
 
 
 def send_with_estimates(timeline, link, frames, latency, **send_options):
@@ -224,14 +248,42 @@ def case_mistag():
 def case_drain():
     timeline = Timeline(np.random.default_rng(108))
     timeline.drain_idle = 0x100
-    link = quiet_link(8, 1, 4)
     timeline.idle(IDLE_START)
+
+    # Open with a silent frame on the first beat after reset, so that its first steps read the cleared history.
+    # Its last beat favours antenna bits (1, 1) and leaves states 6 and 7 tied at the best metric, so the
+    # mark before the drain takes the lower of them, and the last byte shows which one it took.
+    link = quiet_link(8, 3, 4, NOISY_ES_N0_DB)
+    silent = timeline.new_frames(1, 512)[0]
+    cycles = timeline.send_silent(silent, [0, SILENT_LAST_Q, 0, SILENT_LAST_Q] * 2)
+    timeline.estimate(silent_estimate(silent.tag), cycles[PILOT_BITS - 1] + 45)
+    timeline.idle(0x100 + 2000)
+
+    # Send a plain transmission and drain it
     send_with_estimates(timeline, link, timeline.new_frames(3, 512), 45)
     timeline.idle(0x100 + 2000)
 
-    link = quiet_link(9, 7, 2)
-    send_with_estimates(timeline, link, timeline.new_frames(3, 512), 45, pause=(512 + 300, 0x100 + 400))
-    return Case("drain", timeline, "a full drain between two transmissions and one drain cut short by new data")
+    # Cut a drain short by new data, with short gaps that the filter history must bridge
+    link = quiet_link(9, 7, 2, NOISY_ES_N0_DB)
+    send_with_estimates(timeline, link, timeline.new_frames(3, 512), 45, pauses={512 + 300: 0x100 + 400},
+                        gap_rate=0.1, gap_max=3)
+    timeline.idle(0x100 + 2000)
+
+    # Drop a frame by overrun, then start a frame whose set is ready before its first words are written
+    link = quiet_link(11, 5, 1, NOISY_ES_N0_DB)
+    frames = timeline.new_frames(4, 512)
+    transmission = timeline.send(link, frames, pauses={2 * 512 + 3: 60})
+    for index, frame in enumerate(frames):
+        if index == 2:
+            last = transmission.cycles[transmission.frame_beats[index]] + 3
+        else:
+            last = timeline.pilot_cycle(transmission, index) + (EST_LATENCY_MAX + 1 if index == 1 else 45)
+        timeline.estimate(oracle(link, frame.tag), last)
+    return Case("drain", timeline, f"a silent frame read with zero delays from the first beat after reset, then "
+                f"at {NOISY_ES_N0_DB:g} dB Es/N0 full drains between transmissions, a drain cut short by new data, "
+                "an overrun and a frame whose set is ready before its first words are written",
+                dirty={silent.tag, frames[1].tag}, overruns=1, noisy=True, history_check=True,
+                first_mark_ties=[6, 7])
 
 
 def residual_pair(power_a, power_b, want_sum, want_difference):
@@ -362,24 +414,32 @@ def build(name, trace=False):
     if len(result.control.epochs) != case.resets + 1:
         problems.append(f"{len(result.control.epochs) - 1} core resets seen, {case.resets} intended")
     errors, counted = bit_errors(case, result)
-    if errors:
+    if errors and not case.noisy:
         problems.append(f"{errors} bit errors in {counted} clean bits")
+    if case.history_check:
+        for key in HISTORY_KEYS:
+            if run_model(stimulus, history_start={key: -1}).data == result.data:
+                problems.append(f"the bytes do not depend on the {key} filter history that a reset clears")
+    if case.first_mark_ties is not None:
+        ties = result.control.epochs[0].mark_ties[:1]
+        if ties != [case.first_mark_ties]:
+            problems.append(f"the first mark's best metric is shared by states {ties}, not {case.first_mark_ties}")
     if not result.data:
         problems.append("no bytes decoded")
     if case.other_stepping is not None and run_model(stimulus, stepping=case.other_stepping).data == result.data:
         problems.append("the other stepping gives the same bytes")
-    return case, stimulus, result, problems, counted
+    return case, stimulus, result, problems, (counted, errors)
 
 
 def write(folder, name, trace=False):
-    case, stimulus, result, problems, counted = build(name, trace)
+    case, stimulus, result, problems, (counted, errors) = build(name, trace)
     if problems:
         for line in problems[:10]:
             print(f"  {name}: {line}")
         raise SystemExit(f"{name}: the model run does not meet the case's intent")
     target = Path(folder) / name
     counted_bits = 8 * len(result.data) if case.counted else 0
-    write_case(target, stimulus, result.data, counted_bits)
+    write_case(target, stimulus, result.data, counted_bits, result.summary())
     summary = ", ".join(f"{key} {value}" for key, value in result.summary().items())
     (target / "README.txt").write_text(
         f"Generated by model/gen_cases.py (python3 model/gen_cases.py --out tests/cases): "
@@ -388,7 +448,7 @@ def write(folder, name, trace=False):
         TRACE_FOLDER.mkdir(parents=True, exist_ok=True)
         write_trace(TRACE_FOLDER / f"{name}.trace", result)
     print(f"{name}: {stimulus.cycles} cycles, run {stimulus.run_cycles}, {len(stimulus.est_data)} estimate beats, "
-          f"{len(result.data)} bytes, {counted} clean bits without error, {summary}")
+          f"{len(result.data)} bytes, {errors} bit errors in {counted} bits, {summary}")
 
 
 def check(reference, names):

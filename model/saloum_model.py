@@ -283,7 +283,7 @@ def read_case(folder):
     return stimulus, params, expected
 
 
-def write_case(folder, stimulus, expected, counted_bits):
+def write_case(folder, stimulus, expected, counted_bits, counters):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     lines = [pack_sample_line(stimulus.reset_n[c], stimulus.valid[c], stimulus.user[c], stimulus.samples[c])
@@ -295,7 +295,12 @@ def write_case(folder, stimulus, expected, counted_bits):
     write_hex(folder / "expected.hex", expected, 2)
     params = [stimulus.cycles, len(beats), len(expected), stimulus.drain_idle, stimulus.stepping,
               counted_bits, stimulus.run_cycles]
+    params += [counters[name] & REGISTER_MASKS[name] for name in REGISTER_MASKS]
     write_hex(folder / "params.hex", params, 8)
+
+
+# Final register values in params.hex, in this order
+REGISTER_MASKS = {"FRAMES": 0xFFFF, "EST_DISCARDS": 0xFFFF, "ST_MISMATCH": 0xFFFF, "BYTES": 0xFFFF, "FB_LAST": 0x1FFF}
 
 
 # Control: cycle level
@@ -353,6 +358,7 @@ class Epoch:
     frames: list = field(default_factory=list)
     steps: list = field(default_factory=list)
     marks: list = field(default_factory=list)
+    mark_ties: list = field(default_factory=list)
     overruns: list = field(default_factory=list)
     last_cycle: int = 0
 
@@ -396,6 +402,7 @@ class Control:
         self.drain_armed = False
         self.last_real_cycle = None
         self.counters.update(FRAMES=0, EST_DISCARDS=0, OVERRUNS=0)
+        self.fb_last = 0
 
     def run(self, cycles):
         stimulus = self.stimulus
@@ -611,13 +618,19 @@ class Control:
 
 # Datapath: step level
 
-def filter_bank(samples):
-    """Y0 and Y1 (I, Q) of both paths after every beat of one reset epoch."""
+def filter_bank(samples, history_start=None):
+    """Y0 and Y1 (I, Q) of both paths after every beat of one reset epoch.
+
+    history_start gives another start value than zero to the history of a path and part ("AI", "BQ"),
+    which the case generator uses to prove that a case reads the history that a core reset clears.
+    """
     count = len(samples)
     outputs = {}
+    history_start = history_start or {}
     for path, base in (("A", 0), ("B", 4)):
         for part, offset in (("I", 0), ("Q", 1)):
             sequence = np.zeros(2 * count + 6, dtype=np.int64)
+            sequence[:6] = history_start.get(path + part, 0)
             sequence[6::2] = samples[:, base + offset]
             sequence[7::2] = samples[:, base + 2 + offset]
             for pulse, taps in (("0", H0), ("1", H1)):
@@ -767,7 +780,9 @@ def traceback(epoch, decisions, history, trellis, warnings):
     marks = {}
     for order, mark in enumerate(epoch.marks):
         step, recorded, _ = mark
-        mark[2] = best_state(history[step].tolist())
+        metrics = history[step].tolist()
+        mark[2] = best_state(metrics)
+        epoch.mark_ties.append([state for state, value in enumerate(metrics) if value == metrics[mark[2]]])
         marks[step] = (order, recorded, mark[2])
     recorded_times = [mark[1] for mark in epoch.marks]
 
@@ -880,7 +895,7 @@ def event_depth(epoch):
     return deepest
 
 
-def run_model(stimulus, cycles=None, states=STATES, stepping=None, trace=False):
+def run_model(stimulus, cycles=None, states=STATES, stepping=None, trace=False, history_start=None):
     cycles = cycles or stimulus.run_cycles or stimulus.cycles
     control = Control(stimulus, stepping)
     control.run(cycles)
@@ -894,7 +909,7 @@ def run_model(stimulus, cycles=None, states=STATES, stepping=None, trace=False):
     for epoch in control.epochs:
         samples = stimulus.samples[np.array(epoch.beat_source, dtype=np.int64)] if epoch.beat_source \
             else np.zeros((0, 8), dtype=np.int64)
-        filters = filter_bank(samples)
+        filters = filter_bank(samples, history_start)
         metrics = branch_metrics(epoch, filters, errors)
         decisions, history, epoch_spread = add_compare_select(epoch, metrics, trellis, trace_lines)
         spread = max(spread, epoch_spread)
@@ -933,7 +948,14 @@ def main():
         write_trace(args.trace, result)
     for line in result.warnings + result.errors:
         print("warning:", line)
-    print(" ".join(f"{name}={value}" for name, value in result.summary().items()))
+    summary = result.summary()
+    print(" ".join(f"{name}={value}" for name, value in summary.items()))
+    status = 0
+    final = params[7:7 + len(REGISTER_MASKS)]
+    for (name, mask), value in zip(REGISTER_MASKS.items(), final):
+        if summary[name] & mask != value:
+            print(f"{args.case}: {name} is {summary[name] & mask}, params.hex gives {value}")
+            status = 1
     if expected is not None:
         if result.data == expected:
             print(f"{args.case}: {len(expected)} bytes match expected.hex")
@@ -943,7 +965,7 @@ def main():
             print(f"{args.case}: differs from expected.hex at byte {first} "
                   f"({len(result.data)} against {len(expected)} bytes)")
             return 1
-    return 0
+    return status
 
 
 if __name__ == "__main__":

@@ -108,7 +108,8 @@ module saloum_det_tb;
   bit settings_ready = 1'b0;
 
   // Case contents
-  logic [31:0] params [0:6];
+  localparam int PARAM_LINES = 12;
+  logic [31:0] params [0:PARAM_LINES-1];
   logic [91:0] sample_line [0:MAX_CYCLES-1];
   logic [99:0] estimate_line [0:MAX_BEATS-1];
   logic [7:0] expected_byte [0:MAX_BYTES-1];
@@ -175,6 +176,7 @@ module saloum_det_tb;
   realtime access_ack_time = 0.0;
   event csr_request_raised;
   event byte_seen;
+  event closing_start;
   logic [15:0] last_frames = 16'h0;
   logic [15:0] last_discards = 16'h0;
   bit reset_handler_active = 1'b0;
@@ -205,6 +207,8 @@ module saloum_det_tb;
   bit tracker_uncertain = 1'b0;
   int first_packet_edge = -1;
   int bytes_since_reset = 0;
+  int injected_since_reset = 0;
+  logic [7:0] held_byte = 8'h00;
 
   // Clocks
   initial begin
@@ -319,6 +323,8 @@ module saloum_det_tb;
     tracker_uncertain = 1'b0;
     first_packet_edge = -1;
     bytes_since_reset = 0;
+    injected_since_reset = 0;
+    held_byte = 8'h00;
   endfunction
 
   function automatic void tracker_discard(input int edge_number, input string reason);
@@ -550,6 +556,7 @@ module saloum_det_tb;
       end else if (bytes_since_reset == 0) begin
         note($sformatf("first byte after the core reset in cycle %0d, %0d cycles after the first packet ended (at least %0d)", cycle, core_edge - first_packet_edge, COEF_LATENCY + DECODE_LATENCY));
       end
+      held_byte = byte_data;
       last_byte_edge = core_edge;
       byte_count++;
       bytes_since_reset++;
@@ -559,6 +566,11 @@ module saloum_det_tb;
       end
     end
 
+    // Check that byte_data holds between bytes
+    if (core_started && !core_in_reset && byte_valid !== 1'b1 && byte_data !== held_byte) begin
+      fail($sformatf("byte_data is %02h while byte_valid is low, expected %02h held since the last byte or the reset", byte_data, held_byte));
+    end
+
     // Follow the beats that the coming edge takes
     if (smp_tvalid === 1'b1 && !core_in_reset) begin
       tracker_sample(smp_tuser, core_edge);
@@ -566,6 +578,9 @@ module saloum_det_tb;
     transfer_due = (est_valid === 1'b1 && est_ready === 1'b1);
     if (transfer_due && !core_in_reset) begin
       tracker_estimate(est_data, est_last, core_edge);
+      if (estimate_source == SOURCE_INJECTED && est_last === 1'b1) begin
+        injected_since_reset++;
+      end
     end
   end
 
@@ -756,11 +771,11 @@ module saloum_det_tb;
   task automatic load_case(input string name);
     string folder;
     folder = {"tests/cases/", name};
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < PARAM_LINES; i++) begin
       params[i] = 32'hFFFF_FFFF;
     end
     $readmemh({folder, "/params.hex"}, params);
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < PARAM_LINES; i++) begin
       if (params[i] === 32'hFFFF_FFFF || $isunknown(params[i])) begin
         fail($sformatf("%s/params.hex has no line %0d", folder, i));
         finish_run();
@@ -792,10 +807,7 @@ module saloum_det_tb;
   // Power-up and traffic
   task automatic power_up();
     note("power-up reset");
-    fork
-      repeat (8) @(posedge clk_core);
-      repeat (8) @(posedge clk_csr);
-    join
+    wait (core_edge >= 8 && csr_edge >= 8);
     @(negedge clk_core);
     bench_core_reset = 1'b0;
     @(negedge clk_csr);
@@ -885,6 +897,38 @@ module saloum_det_tb;
     end
     if (estimate_index < estimate_count) begin
       fail($sformatf("estimate beat %0d of %0d was never accepted", estimate_index, estimate_count));
+    end
+  endtask
+
+  // Final register values that the model gives in params.hex, plus the bench's own one-beat packets
+  task automatic model_register_checks();
+    logic [31:0] expected [0:4];
+    logic [7:0] addresses [0:4];
+    string names [0:4];
+    logic [31:0] data;
+    note("final registers against the model");
+    addresses[0] = REG_FRAMES;
+    addresses[1] = REG_EST_DISCARDS;
+    addresses[2] = REG_ST_MISMATCH;
+    addresses[3] = REG_BYTES;
+    addresses[4] = REG_FB_LAST;
+    names[0] = "FRAMES";
+    names[1] = "EST_DISCARDS";
+    names[2] = "ST_MISMATCH";
+    names[3] = "BYTES";
+    names[4] = "FB_LAST";
+    for (int i = 0; i < 5; i++) begin
+      expected[i] = params[7 + i];
+    end
+    expected[1] = (expected[1] + 32'(injected_since_reset)) & 32'h0000_FFFF;
+    for (int i = 0; i < 5; i++) begin
+      csr_read(addresses[i], data);
+      data = data & ((i == 4) ? 32'h0000_1FFF : 32'h0000_FFFF);
+      if (data !== expected[i]) begin
+        fail($sformatf("%s reads %0d (%04h) after the run, the model gives %0d (%04h)", names[i], data, data, expected[i], expected[i]));
+      end else begin
+        note($sformatf("%s reads %0d as the model gives", names[i], data));
+      end
     end
   endtask
 
@@ -1437,8 +1481,17 @@ module saloum_det_tb;
       core_reset_read_trials();
     end
     wait (play_done && !reset_handler_active);
+    -> closing_start;
+  end
 
+  // Close the run in a process of its own, because Verilator splits a long initial block and can cut
+  // a fork apart from its join, which then fails to compile
+  initial begin
+    @(closing_start);
     final_checks();
+    if (test_name != "core_reset_read") begin
+      model_register_checks();
+    end
     if (test_name == "regs") begin
       registers_after_traffic();
     end

@@ -118,7 +118,8 @@ module acs_array #(
 
       // Reduce three operands to two
       assign sum_bits = metric_operand ^ feedback_operand ^ branch_operand;
-      assign carry_bits = {(metric_operand[16:0] & feedback_operand[16:0]) | (branch_operand[16:0] & (metric_operand[16:0] ^ feedback_operand[16:0])), 1'b0};
+      assign carry_bits = {(metric_operand[16:0] & feedback_operand[16:0])
+                        | (branch_operand[16:0] & (metric_operand[16:0] ^ feedback_operand[16:0])), 1'b0};
 
       assign candidate[choice] = sum_bits + carry_bits;
 
@@ -146,7 +147,10 @@ module acs_array #(
 
     // Play the final of the tournament
     // Written as gates so that synthesis cannot share one subtractor behind a multiplexer
-    assign upper_wins = (!over_32 && !over_10 && over_20) || (!over_32 && over_10 && over_21) || (over_32 && !over_10 && over_30) || (over_32 && over_10 && over_31);
+    assign upper_wins = (!over_32 && !over_10 && over_20)
+                     || (!over_32 && over_10 && over_21)
+                     || (over_32 && !over_10 && over_30)
+                     || (over_32 && over_10 && over_31);
 
     assign decision[state] = upper_wins ? {1'b1, over_32} : {1'b0, over_10};
 
@@ -163,12 +167,24 @@ module acs_array #(
       assign take_feedback[choice] = load_feedback && winner[choice];
     end
 
-    assign metric_next[state] = ({18{take_metric[0]}} & candidate[0]) | ({18{take_metric[1]}} & candidate[1]) | ({18{take_metric[2]}} & candidate[2]) | ({18{take_metric[3]}} & candidate[3]) | ({18{hold}} & path_metric[state]);
+    assign metric_next[state] = ({18{take_metric[0]}} & candidate[0])
+                              | ({18{take_metric[1]}} & candidate[1])
+                              | ({18{take_metric[2]}} & candidate[2])
+                              | ({18{take_metric[3]}} & candidate[3])
+                              | ({18{hold}} & path_metric[state]);
 
-    assign metric_copy_next[state] = ({18{take_copy[0]}} & candidate[0]) | ({18{take_copy[1]}} & candidate[1]) | ({18{take_copy[2]}} & candidate[2]) | ({18{take_copy[3]}} & candidate[3]) | ({18{!step_en}} & metric_copy[state]);
+    assign metric_copy_next[state] = ({18{take_copy[0]}} & candidate[0])
+                                   | ({18{take_copy[1]}} & candidate[1])
+                                   | ({18{take_copy[2]}} & candidate[2])
+                                   | ({18{take_copy[3]}} & candidate[3])
+                                   | ({18{!step_en}} & metric_copy[state]);
 
     for (genvar branch = 0; branch < 4; branch++) begin : g_select
-      assign feedback_next[state][branch] = ({12{take_feedback[0]}} & lookup[0][branch]) | ({12{take_feedback[1]}} & lookup[1][branch]) | ({12{take_feedback[2]}} & lookup[2][branch]) | ({12{take_feedback[3]}} & lookup[3][branch]) | ({12{hold}} & feedback[state][branch]);
+      assign feedback_next[state][branch] = ({12{take_feedback[0]}} & lookup[0][branch])
+                                          | ({12{take_feedback[1]}} & lookup[1][branch])
+                                          | ({12{take_feedback[2]}} & lookup[2][branch])
+                                          | ({12{take_feedback[3]}} & lookup[3][branch])
+                                          | ({12{hold}} & feedback[state][branch]);
     end
   end
 

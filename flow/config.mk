@@ -1,0 +1,143 @@
+# Saloum-DET flow settings
+
+export DESIGN_NAME = saloum_det
+export DESIGN_NICKNAME = saloum_det
+export PLATFORM = ihp-sg13g2
+
+SALOUM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export SALOUM_FLOW = $(SALOUM_ROOT)/flow
+export NUM_CORES ?= 4
+
+#-----------------------------------------------------------------------------
+# Synthesis
+#-----------------------------------------------------------------------------
+
+# Read the source list of design.json, relative to its own folder
+DESIGN_JSON ?= $(SALOUM_ROOT)/design.json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+  $(error $(DESIGN_JSON) does not exist; the flow takes its source list from it)
+endif
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DESIGN_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+export VERILOG_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(DESIGN_FILES))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(dir $(DESIGN_JSON)),$(DESIGN_INCLUDES))
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+
+# Keep the fast adder structures
+# Yosys's own ABC pass before mapping turns the path-metric adders into ripple
+# chains; without it the compare-select loop gains about 0.8 ns.
+export SYNTH_ARGS = -noabc
+
+# Map with ABC's area script, which maps for delay on this kit
+# Synthesis leaves nearly one buffer per logic cell, which the floorplan step removes.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142.8
+
+# Constraints
+# FLOW_MODE leaves test_mode and scan_en free, so the same runs repair shift hold.
+export SDC_FILE = $(SALOUM_ROOT)/constraints/saloum_det.sdc
+export SALOUM_SDC = $(SDC_FILE)
+export FLOW_MODE = 1
+
+#-----------------------------------------------------------------------------
+# Macros and corners
+#-----------------------------------------------------------------------------
+
+# Take the SRAM views from the kit
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+# Repair at the slow and the fast corner
+# The kit's fast SRAM view is characterized at -55 C, the cells' at -40 C.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+#-----------------------------------------------------------------------------
+# Floorplan
+#-----------------------------------------------------------------------------
+
+# Outline
+# outline.tcl derives the L from these: the width holds a 2P macro and its
+# clearance in the east arm, the height gives the utilization. The first
+# synthesis of the RTL (672,000 um2 of cells at the start of placement, 554,000
+# um2 of macros) gives a die of 1860 x 1650 um. Set OUTLINE_WIDTH and
+# OUTLINE_HEIGHT to freeze the outline; OUTLINE_CELL_AREA replaces the netlist's
+# cell area. OUTLINE_SCAN_FLOPS = 1 counts every flip-flop at the size of its
+# scan twin, for a flow that replaces the flip-flops in the floorplan step.
+export OUTLINE_UTILIZATION ?= 50
+export OUTLINE_NOTCH ?= 0.4
+export OUTLINE_MARGIN ?= 10
+export OUTLINE_ARM_CLEARANCE ?= 20
+export OUTLINE_SPARE_PERCENT ?= 4
+export OUTLINE_CELL_AREA ?=
+export OUTLINE_SCAN_FLOPS ?= 1
+export OUTLINE_WIDTH ?=
+export OUTLINE_HEIGHT ?=
+export PRE_FLOORPLAN_TCL = $(SALOUM_FLOW)/pre_floorplan.tcl
+
+# Scan flip-flops replace plain ones before the grid exists
+export POST_FLOORPLAN_TCL = $(SALOUM_FLOW)/scan_replace.tcl
+
+# Macro rows, channels and halos
+# A 60 um channel, against the minimum of 40, leaves 40 um of rows between the
+# halos for the capture registers at the pins.
+export MACRO_HALO ?= 10
+export MACRO_CHANNEL ?= 60
+export MACRO_THROAT ?= 150
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(SALOUM_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(SALOUM_FLOW)/tapcell.tcl
+
+# Pins
+export PIN_PITCH_TRACKS ?= 6
+export POST_MACRO_PLACE_TCL = $(SALOUM_FLOW)/pins.tcl
+
+# Tracks, routing layers and grid
+export MAKE_TRACKS = $(SALOUM_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(SALOUM_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(SALOUM_FLOW)/pdn.tcl
+
+#-----------------------------------------------------------------------------
+# Placement
+#-----------------------------------------------------------------------------
+
+export PLACE_DENSITY ?= 0.55
+export POST_GLOBAL_PLACE_TCL = $(SALOUM_FLOW)/post_global_place.tcl
+
+# Spare groups before legalization
+export PRE_DETAIL_PLACE_TCL = $(SALOUM_FLOW)/spares.tcl
+
+#-----------------------------------------------------------------------------
+# Clock tree
+#-----------------------------------------------------------------------------
+
+# Keep every buffer's fanout within the kit's limit of 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair after the tree in the hook, once port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SALOUM_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0.05
+
+#-----------------------------------------------------------------------------
+# Routing and finishing
+#-----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(SALOUM_FLOW)/global_route.tcl
+
+# Fill without decap cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

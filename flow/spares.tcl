@@ -1,0 +1,405 @@
+# Spare cell groups
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the logic cells
+# Cells without a signal pin (fill, decap) are not logic.
+set logic_area 0.0
+set logic_cells {}
+set flop_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match CORE* [$master getType]] } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    utl::error FLW 931 "spares: spare cells are already placed"
+  }
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if { [lsearch -exact {SIGNAL CLOCK} [$mterm getSigType]] >= 0 } {
+      set signal 1
+    }
+  }
+  if { !$signal } {
+    continue
+  }
+  set box [$inst getBBox]
+  set logic_area [expr { $logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  lappend logic_cells [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  if { [$inst findITerm SCD] ne "NULL" } {
+    dict incr flop_masters [$master getName]
+  }
+}
+
+# Collect the free row segments
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend segments [list [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+}
+set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
+}
+
+# Leave out cells that global placement left over a macro or the notch
+# Legalization moves them to the nearest free row, beside a group at the obstacle's edge.
+set placed_cells {}
+set over_obstacles 0
+foreach cell $logic_cells {
+  lassign $cell x y
+  set inside 0
+  foreach obstacle $obstacles {
+    lassign $obstacle o_x_low o_y_low o_x_high o_y_high
+    if { $x > $o_x_low && $x < $o_x_high && $y > $o_y_low && $y < $o_y_high } {
+      set inside 1
+      break
+    }
+  }
+  if { $inside } {
+    incr over_obstacles
+  } else {
+    lappend placed_cells $cell
+  }
+}
+set logic_cells $placed_cells
+utl::info FLW 939 "spares: $over_obstacles cells over macros or the notch left to legalization"
+
+# Snap a point to the nearest free row position
+proc spare_snap { segments obstacles x y } {
+  set best ""
+  set best_distance 1e12
+  foreach segment $segments {
+    lassign $segment x_low x_high row_y
+    if { $x_high - $x_low < 20.0 } {
+      continue
+    }
+    set snap_x [expr { min(max($x, $x_low + 9.0), $x_high - 9.0) }]
+    set distance [expr { hypot($snap_x - $x, $row_y - $y) }]
+    if { $distance >= $best_distance } {
+      continue
+    }
+    set blocked 0
+    foreach obstacle $obstacles {
+      lassign $obstacle o_x_low o_y_low o_x_high o_y_high
+      if { $snap_x > $o_x_low - 20.0 && $snap_x < $o_x_high + 20.0 && $row_y > $o_y_low - 20.0 && $row_y < $o_y_high + 20.0 } {
+        set blocked 1
+        break
+      }
+    }
+    if { !$blocked } {
+      set best [list $snap_x $row_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Lay groups on a square grid
+# A pitch of 56 um puts every point within 40 um of a grid point, and leaves 10 um of
+# the 50 um reach to legalization.
+set pitch 56.0
+set reach 40.0
+set core [$block getCoreArea]
+set core_x_low [expr { [$core xMin] / double($dbu) }]
+set core_y_low [expr { [$core yMin] / double($dbu) }]
+set core_x_high [expr { [$core xMax] / double($dbu) }]
+set core_y_high [expr { [$core yMax] / double($dbu) }]
+set groups {}
+for { set y [expr { $core_y_low + $pitch / 2 }] } { $y < $core_y_high } { set y [expr { $y + $pitch }] } {
+  for { set x [expr { $core_x_low + $pitch / 2 }] } { $x < $core_x_high } { set x [expr { $x + $pitch }] } {
+    set point [spare_snap $segments $obstacles $x $y]
+    if { $point ne "" && hypot([lindex $point 0] - $x, [lindex $point 1] - $y) < $pitch / 2 } {
+      lappend groups $point
+    }
+  }
+}
+set grid_groups [llength $groups]
+
+# Find the distance to the nearest group point
+proc spare_nearest { buckets pitch x y } {
+  set column [expr { int($x / $pitch) }]
+  set line [expr { int($y / $pitch) }]
+  set nearest 1e9
+  for { set i -1 } { $i <= 1 } { incr i } {
+    for { set j -1 } { $j <= 1 } { incr j } {
+      set key [list [expr { $column + $i }] [expr { $line + $j }]]
+      if { [dict exists $buckets $key] } {
+        foreach point [dict get $buckets $key] {
+          set nearest [expr { min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y)) }]
+        }
+      }
+    }
+  }
+  return $nearest
+}
+
+# Add groups where logic is out of reach
+set buckets [dict create]
+foreach point $groups {
+  dict lappend buckets [list [expr { int([lindex $point 0] / $pitch) }] [expr { int([lindex $point 1] / $pitch) }]] $point
+}
+foreach cell $logic_cells {
+  lassign $cell x y
+  if { [spare_nearest $buckets $pitch $x $y] <= $reach } {
+    continue
+  }
+  set point [spare_snap $segments $obstacles $x $y]
+  if { $point eq "" } {
+    utl::error FLW 932 "spares: no free row near ($x, $y)"
+  }
+  lappend groups $point
+  dict lappend buckets [list [expr { int([lindex $point 0] / $pitch) }] [expr { int([lindex $point 1] / $pitch) }]] $point
+}
+set farthest 0.0
+set farthest_cell {}
+foreach cell $logic_cells {
+  set distance [spare_nearest $buckets $pitch {*}$cell]
+  if { $distance > $farthest } {
+    set farthest $distance
+    set farthest_cell $cell
+  }
+}
+if { $farthest > 50.0 } {
+  utl::error FLW 938 "spares: the logic cell at ([join [lmap value $farthest_cell {format %.1f $value}] {, }]) lies [format %.1f $farthest] um from the nearest free group point"
+}
+utl::info FLW 933 "spares: $grid_groups grid groups, [expr { [llength $groups] - $grid_groups }] added for reach"
+
+# Fill each group with its base cells
+# The AOI and OAI kinds alternate between groups.
+set cell_area [dict create]
+foreach kind {nand2 nor2 inv xor2 a21oi o21ai and2} {
+  set master [$db findMaster sg13g2_${kind}_1]
+  dict set cell_area $kind [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+}
+set contents {}
+set spare_area 0.0
+set index 0
+foreach point $groups {
+  set kinds [list nand2 nor2 inv xor2 [expr { $index % 2 ? "o21ai" : "a21oi" }]]
+  lappend contents $kinds
+  foreach kind $kinds {
+    set spare_area [expr { $spare_area + [dict get $cell_area $kind] }]
+  }
+  incr index
+}
+
+# Put the rounding cluster beside the truncation register
+# Synthesis may name the flops after the port that they drive, so their output nets are searched too.
+set trunc_flops {}
+foreach inst [$block getInsts] {
+  if { [$inst findITerm SCD] eq "NULL" } {
+    continue
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  if { [string first u_coef.trunc_value_q [$inst getName]] >= 0 || ($q_net ne "NULL" && [string first u_coef.trunc_value_q [$q_net getName]] >= 0) } {
+    lappend trunc_flops $inst
+  }
+}
+if { [llength $trunc_flops] == 0 } {
+  utl::error FLW 934 "spares: no u_coef.trunc_value_q flop found"
+}
+set trunc_flops [lmap item [lsort -dictionary -index 0 [lmap inst $trunc_flops { list [$inst getName] $inst }]] { lindex $item 1 }]
+set round_cells {}
+for { set n 0 } { $n < 12 } { incr n } {
+  lappend round_cells [list xor2 [lindex $trunc_flops [expr { $n % [llength $trunc_flops] }]]]
+}
+for { set n 0 } { $n < 11 } { incr n } {
+  lappend round_cells [list and2 [lindex $trunc_flops [expr { $n % [llength $trunc_flops] }]]]
+}
+foreach item $round_cells {
+  set spare_area [expr { $spare_area + [dict get $cell_area [lindex $item 0]] }]
+}
+
+# Give the groups nearest u_coef and u_csr_regs a spare flop
+set flop_master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict get $flop_masters]] 0]
+set flop_master [$db findMaster $flop_master_name]
+set flop_area [expr { [$flop_master getWidth] * [$flop_master getHeight] / double($dbu * $dbu) }]
+set flop_groups {}
+foreach prefix {u_coef. u_csr_regs.} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string first $prefix [$inst getName]] == 0 && [$inst findITerm SCD] ne "NULL" } {
+      set box [$inst getBBox]
+      set sum_x [expr { $sum_x + [$box xMin] / double($dbu) }]
+      set sum_y [expr { $sum_y + [$box yMin] / double($dbu) }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 935 "spares: no flop under $prefix"
+  }
+
+  # Take the module's flop nearest its centroid, since a spread module's centroid can lie in other logic
+  set nearest 1e12
+  foreach inst [$block getInsts] {
+    if { [string first $prefix [$inst getName]] == 0 && [$inst findITerm SCD] ne "NULL" } {
+      set box [$inst getBBox]
+      set distance [expr { hypot([$box xMin] / double($dbu) - $sum_x / $count, [$box yMin] / double($dbu) - $sum_y / $count) }]
+      if { $distance < $nearest } {
+        set nearest $distance
+        set anchor_x [expr { [$box xMin] / double($dbu) }]
+        set anchor_y [expr { [$box yMin] / double($dbu) }]
+      }
+    }
+  }
+  set ranked {}
+  set index 0
+  foreach point $groups {
+    if { [lsearch -exact $flop_groups $index] < 0 } {
+      lappend ranked [list $index [expr { hypot([lindex $point 0] - $anchor_x, [lindex $point 1] - $anchor_y) }]]
+    }
+    incr index
+  }
+  foreach item [lrange [lsort -real -index 1 $ranked] 0 1] {
+    set group [lindex $item 0]
+    lappend flop_groups $group
+    lset contents $group [linsert [lindex $contents $group] 0 flop]
+    set spare_area [expr { $spare_area + $flop_area }]
+  }
+}
+
+# Top up to the area share
+# Aim above 3% because the tree and timing repair still add up to a fifth to the cell area.
+set target_share 0.038
+set needed [expr { $target_share * $logic_area / (1.0 - $target_share) }]
+set extra_kinds {nand2 nor2 inv a21oi o21ai}
+set index 0
+while { $spare_area < $needed } {
+  set group [expr { $index % [llength $groups] }]
+  set kind [lindex $extra_kinds [expr { ($index / [llength $groups]) % [llength $extra_kinds] }]]
+  lset contents $group [concat [lindex $contents $group] $kind]
+  set spare_area [expr { $spare_area + [dict get $cell_area $kind] }]
+  incr index
+}
+
+# Create and tie one group's cells
+# Each tie serves at most eight inputs, the library's fanout limit.
+proc spare_build { block db name_prefix kinds flop_master x y row_height } {
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_net [[$block findBTerm clk_core] getNet]
+  set low_loads 8
+  set high_loads 8
+  set low_count 0
+  set high_count 0
+  set low_net ""
+  set high_net ""
+  set kind_count [dict create]
+  set created {}
+  foreach kind $kinds {
+    if { $kind eq "flop" } {
+      set master $flop_master
+    } else {
+      set master [$db findMaster sg13g2_${kind}_1]
+    }
+    set count [expr { [dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0 }]
+    dict set kind_count $kind [expr { $count + 1 }]
+    set inst [odb::dbInst_create $block $master "${name_prefix}_${kind}_$count"]
+    lappend created $inst
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "CLK" } {
+        $iterm connect $clock_net
+        continue
+      }
+      if { $pin eq "RESET_B" } {
+        if { $high_loads == 8 } {
+          set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name_prefix}_tiehi_$high_count"]
+          set high_net [odb::dbNet_create $block "${name_prefix}_high_$high_count"]
+          [$tie findITerm L_HI] connect $high_net
+          lappend created $tie
+          incr high_count
+          set high_loads 0
+        }
+        $iterm connect $high_net
+        incr high_loads
+        continue
+      }
+      if { $low_loads == 8 } {
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${name_prefix}_tielo_$low_count"]
+        set low_net [odb::dbNet_create $block "${name_prefix}_low_$low_count"]
+        [$tie findITerm L_LO] connect $low_net
+        lappend created $tie
+        incr low_count
+        set low_loads 0
+      }
+      $iterm connect $low_net
+      incr low_loads
+    }
+  }
+
+  # Place the cells in short rows centred on the group point
+  set lines {{}}
+  set line_width 0.0
+  foreach inst $created {
+    set width [expr { [[$inst getMaster] getWidth] / double($dbu) }]
+    if { $line_width + $width > 16.0 && $line_width > 0.0 } {
+      lappend lines {}
+      set line_width 0.0
+    }
+    lset lines end [concat [lindex $lines end] $inst]
+    set line_width [expr { $line_width + $width }]
+  }
+  set cursor_y [expr { $y - floor([llength $lines] / 2) * $row_height }]
+  foreach line $lines {
+    set line_width 0.0
+    foreach inst $line {
+      set line_width [expr { $line_width + [[$inst getMaster] getWidth] / double($dbu) }]
+    }
+    set cursor_x [expr { $x - $line_width / 2 }]
+    foreach inst $line {
+      $inst setLocation [expr { round($cursor_x * $dbu) }] [expr { round($cursor_y * $dbu) }]
+      $inst setPlacementStatus PLACED
+      if { [$inst findITerm CLK] eq "NULL" } {
+        $inst setDoNotTouch 1
+      }
+      set cursor_x [expr { $cursor_x + [[$inst getMaster] getWidth] / double($dbu) }]
+    }
+    set cursor_y [expr { $cursor_y + $row_height }]
+  }
+  return $created
+}
+
+# Build the groups
+set created 0
+set index 0
+foreach point $groups kinds $contents {
+  lassign $point x y
+  incr created [llength [spare_build $block $db spare_g$index $kinds $flop_master $x $y $row_height]]
+  incr index
+}
+foreach item $round_cells {
+  dict lappend round_by_flop [lindex $item 1] [lindex $item 0]
+}
+set round_index 0
+dict for {flop kinds} $round_by_flop {
+  set box [$flop getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { [$box yMin] / double($dbu) + $row_height }]
+  incr created [llength [spare_build $block $db spare_round$round_index $kinds $flop_master $x $y $row_height]]
+  incr round_index
+}
+
+# Report the share and the reach
+set share [expr { 100.0 * $spare_area / ($logic_area + $spare_area) }]
+utl::info FLW 936 "spares: [llength $groups] groups, [llength $flop_groups] spare flops ($flop_master_name), [llength $round_cells] rounding cells by [llength $trunc_flops] truncation flops"
+utl::info FLW 937 "spares: $created cells, [format %.0f $spare_area] um2 of spare gates and flops, [format %.2f $share]% of [format %.0f [expr { $logic_area + $spare_area }]] um2 standard-cell area, every logic cell within [format %.1f $farthest] um of a group point"
+
+# Connect the spare cells to the supplies
+global_connect

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/saloum_det/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place detail-place check-floorplan check-scan early clean-flow
+.PHONY: synth floorplan place detail-place check-floorplan check-scan early image clean-flow
 
 synth:
 	$(ORFS) synth
@@ -77,3 +77,8 @@ bench:
 
 # Everything that a landing must pass
 ci: model-test check-cases bench check-floorplan check-scan early
+
+# Draw the placed layout for the README
+image: detail-place
+	IMAGE_DB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=doc/layout.png \
+	    openroad -python -no_init scripts/layout_image.py

@@ -94,7 +94,9 @@ if {$flow_mode} {
     set_input_delay {*}$csr_clock -min 0.0 $csr_scan
     set_output_delay {*}$core_clock -min 0.0 $core_scan_out
     set_output_delay {*}$csr_clock -min 0.0 $csr_scan_out
-} elseif {$mode eq "shift"} {
+} else {
+    # In func the scan inputs reach no flip-flop, since scan_en is held low,
+    # but every port keeps a budget, the tester's, so that none is unconstrained.
     set_input_delay {*}$core_clock -max 10.0 $core_scan
     set_input_delay {*}$core_clock -min 0.0 $core_scan
     set_input_delay {*}$csr_clock -max 10.0 $csr_scan

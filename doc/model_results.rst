@@ -167,20 +167,10 @@ A leak in quadrature to the path's gain also reaches the derotated output throug
 Readings of the specification
 -----------------------------
 
-Where the specification leaves a choice, the model takes the reading below.
-The cases are built so that most of these readings do not change a byte.
+The specification states the control timing that decides a byte.
+Where it leaves a detail open, the model takes the reading below, and the cases are built so that these readings do not change a byte.
 
 #. The core is in reset in cycle ``c`` when ``rst_core_n`` was low at edge ``c - 2``. A beat or estimate beat in the first cycle after that is accepted. The core is out of reset at cycle 0, because the testbench writes its registers before then. Every case is idle in its first 16 cycles.
-#. A set is ready ``COEF_LATENCY - 1`` cycles after ``coef_unit`` takes its packet, that is, in cycle ``t_last + COEF_LATENCY`` when the packet is taken in the cycle after its last beat. EST_LATENCY_MAX is derived from that figure. ``coef_unit`` can take the next packet ``COEF_LATENCY`` cycles after it took the previous one.
 #. A frame's first step is issued in the cycle in which its set becomes ready, if its beat condition holds then.
-#. The expected frame is a register. Each frame start loads it, and pairing or dropping that frame clears it.
-#. A packet is checked when its last beat is accepted, against the expected frame including a frame start in the same cycle. Only paired packets take a buffer entry, and ``est_ready`` is low while two paired packets wait for ``coef_unit``.
-#. A packet that was paired with a frame that is dropped before ``coef_unit`` takes it is still computed, and its set is freed when it is done.
-#. When both sets are free, ``coef_unit`` uses set 0.
-#. The set that was active before a frame start is freed in the cycle in which step ``n0 + SET_RELEASE`` is issued (filler steps count), and ``coef_unit`` can use it from the next cycle.
-#. The 257th-beat rule applies to every recorded frame that has not started.
-#. The first filler step of a drain is issued in cycle ``t + DRAIN_IDLE + 1``, where ``t`` is the cycle of the last real step.
 #. A core reset returns ``DRAIN_IDLE`` to 0x400, because the register file is in the core domain. The value in ``params.hex`` applies only until the first core reset.
 #. A mark is recorded when the step after it is issued. A pointer uses it if fewer than MARKS newer marks were recorded by the step in which the pointer reads the word above it.
-#. ``coef_unit`` writes the table entries in index order, so FB_LAST holds ``T[15]`` of the last packet taken.
-#. The last ``max(dA, dB)`` steps of a frame need beats after the frame, so at the end of a transmission they wait for the next one. They are then issued as part of the old frame, after a restart, and are decoded from the new transmission's beats.

@@ -413,6 +413,37 @@ All layers through Cont, base fill included, stay identical, and no cell is adde
 - The feedback table word is rounded to nearest: a 12-bit increment of ``T >>> 1`` by the half bit, from twelve XOR2 and eleven AND2 spares between the truncation register and the table. The base leaves at least 5 ns of slack on that path at the slow corner.
 - STATUS bit 0 becomes a sticky overrun bit, set by ``align_ctrl``'s overrun event and cleared by writing one. It uses a spare scan flip-flop near ``csr_regs``, which joins the nearest core chain by metal.
 
+Sizes and margins
+-----------------
+
+The outline follows from the synthesized area.
+The floorplan step counts the standard cells at their scan size with one tie cell for every tied pin, adds 4% for the spare groups (3% remains after the clock tree and repair add cells), adds the ten macros, and divides by the starting utilization of 50%.
+The L's core is the bounding box less the notch, 84% of it, and the width is the larger of two figures: the width at which the east arm holds a two-port macro and its clearance unrotated (0.4 W at least 702.83 um plus 40 um), and the width that keeps the plan's aspect of 1.2.
+The height then gives the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells at the start of placement (scan size, ties)
+     - 811,327 um2
+   * - Spare groups (4%)
+     - 32,453 um2
+   * - Macros (four 2P 256x32, six 1P 256x16)
+     - 553,829 um2
+   * - L core at 50%
+     - 2,790,108 um2
+   * - Die
+     - 2,000 um by 1,710 um, notch 800 um by 684 um
+
+The read path of an SRAM leaves little of the cycle.
+A two-port macro's clock-to-output is about 5.3 ns at the slow corner, so a register at its pin has about 7.14 - 0.21 - 5.3 - 0.2 = 1.4 ns for the wire and its own setup time, and no logic may come before it.
+
+The compare-select loop has the whole cycle less the setup uncertainty and the flip-flop's own overhead: 7.14 - 0.21 - 0.45 = 6.5 ns at the slow corner, of which the 5% derate takes about 0.3 ns.
+The loop holds one carry-save reduction and an 18-bit carry-propagate add, six 18-bit comparisons in parallel, the decision logic and the select with its fanout to 84 register bits for each state.
+Every step flag is kept out of it: filler steps have their branch metrics zeroed in ``bm_unit``, and a restart clears the path metrics and feedback at the step before it.
+
 Constants
 ---------
 

@@ -68,14 +68,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # Outline
 # outline.tcl derives the L from these: the width holds a 2P macro and its
-# clearance in the east arm, the height gives the utilization. The first
-# synthesis of the RTL (672,000 um2 of cells at the start of placement, 554,000
-# um2 of macros) gives a die of 1860 x 1650 um. Set OUTLINE_WIDTH and
+# clearance in the east arm and keeps the aspect, the height gives the
+# utilization. Set OUTLINE_WIDTH and
 # OUTLINE_HEIGHT to freeze the outline; OUTLINE_CELL_AREA replaces the netlist's
 # cell area. OUTLINE_SCAN_FLOPS = 1 counts every flip-flop at the size of its
 # scan twin, for a flow that replaces the flip-flops in the floorplan step.
 export OUTLINE_UTILIZATION ?= 50
 export OUTLINE_NOTCH ?= 0.4
+export OUTLINE_ASPECT ?= 1.2
 export OUTLINE_MARGIN ?= 10
 export OUTLINE_ARM_CLEARANCE ?= 20
 export OUTLINE_SPARE_PERCENT ?= 4

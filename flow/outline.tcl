@@ -48,7 +48,11 @@ set spare_area [expr {$cell_area * $::env(OUTLINE_SPARE_PERCENT) / 100.0}]
 set target_area [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
 
 # Size the width so that the east arm holds the widest macro unrotated
-set width [expr {10.0 * ceil(($macro_width + 2.0 * $::env(OUTLINE_ARM_CLEARANCE)) / $notch / 10.0)}]
+# The outline also keeps the plan's aspect, wider than tall, so that the
+# vertical TopMetal1 pins outnumber the chip's horizontal TopMetal2 straps.
+set arm_width [expr {($macro_width + 2.0 * $::env(OUTLINE_ARM_CLEARANCE)) / $notch}]
+set aspect_width [expr {sqrt($target_area / (1.0 - $notch * $notch) * $::env(OUTLINE_ASPECT))}]
+set width [expr {10.0 * ceil(max($arm_width, $aspect_width) / 10.0)}]
 
 # Size the height for the utilization, and so that the north arm holds a macro pair
 set height [expr {($target_area + 2.0 * $margin * ($width - 2.0 * $margin)) / ($width - 2.0 * $margin - $notch * $notch * $width)}]

@@ -53,28 +53,36 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
 }
 
-# Leave out cells that global placement left over a macro or the notch
-# Legalization moves them to the nearest free row, beside a group at the obstacle's edge.
+# Leave out cells that global placement left off the rows
+# Cells over a macro, its halo or the notch are moved by legalization to the
+# nearest free row, beside a group at the obstacle's edge.
+set row_spans [dict create]
+foreach segment $segments {
+  lassign $segment x_low x_high row_y
+  dict lappend row_spans [expr { int(round($row_y / $row_height)) }] [list $x_low $x_high]
+}
 set placed_cells {}
-set over_obstacles 0
+set off_rows 0
 foreach cell $logic_cells {
   lassign $cell x y
-  set inside 0
-  foreach obstacle $obstacles {
-    lassign $obstacle o_x_low o_y_low o_x_high o_y_high
-    if { $x > $o_x_low && $x < $o_x_high && $y > $o_y_low && $y < $o_y_high } {
-      set inside 1
-      break
+  set line [expr { int(floor($y / $row_height)) }]
+  set on_row 0
+  if { [dict exists $row_spans $line] } {
+    foreach span [dict get $row_spans $line] {
+      if { $x >= [lindex $span 0] && $x <= [lindex $span 1] } {
+        set on_row 1
+        break
+      }
     }
   }
-  if { $inside } {
-    incr over_obstacles
-  } else {
+  if { $on_row } {
     lappend placed_cells $cell
+  } else {
+    incr off_rows
   }
 }
 set logic_cells $placed_cells
-utl::info FLW 939 "spares: $over_obstacles cells over macros or the notch left to legalization"
+utl::info FLW 939 "spares: $off_rows cells off the rows left to legalization"
 
 # Snap a point to the nearest free row position
 proc spare_snap { segments obstacles x y } {

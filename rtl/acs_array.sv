@@ -55,13 +55,14 @@ module acs_array #(
   logic [STATES-1:0][17:0] path_metric;
   logic [STATES-1:0][3:0][11:0] feedback;
 
-  // Zero the branch metrics of a filler step
+  // Widen the branch metrics
+  // bm_unit zeroes them for a filler step, so no step flag enters the adders.
   logic [17:0] branch_term [16];
 
   for (genvar index = 0; index < 16; index++) begin : g_metric
     logic [15:0] metric;
     assign metric = step_bm[16*index +: 16];
-    assign branch_term[index] = step_filler ? 18'd0 : {{2{metric[15]}}, metric};
+    assign branch_term[index] = {{2{metric[15]}}, metric};
   end
 
   // Split the feedback table of the next step

@@ -188,9 +188,10 @@ module bm_unit (
 
     assign metric = 16'(antenna_a[{NEW_A, OLD_A}]) + 16'(antenna_b[{NEW_B, OLD_B}]) + ((NEW_A ^ NEW_B) ? -16'(cross_term) : 16'(cross_term));
 
+    // Zero the metrics of a filler step here, off the compare-select loop
     always_ff @(posedge clk) begin
       if (step_en) begin
-        acs_step_bm[16*branch +: 16] <= metric;
+        acs_step_bm[16*branch +: 16] <= stage_filler[3] ? 16'sd0 : metric;
       end
     end
   end

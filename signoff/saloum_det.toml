@@ -77,3 +77,12 @@ output_ns = [0.0, 10.0]
 name = ["rst_core_n", "rst_csr_n"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+
+# Scan ports in func
+# scan_en is held low in func, so no scan path is timed there, but the ports
+# keep the shift budget so that none is unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -10,7 +10,8 @@ FLOW_VARIANT ?= base
 WORK_HOME ?= $(CURDIR)/build/flow
 
 FLOW_HOME ?= /opt/orfs/flow
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job at a time inside the flow, whose stages race under -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/saloum_det/$(FLOW_VARIANT)

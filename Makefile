@@ -72,9 +72,9 @@ check-cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 bench:
-	signoff run signoff/saloum_det.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+	signoff run signoff/saloum_det.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 # Everything that a landing must pass
 ci: model-test check-cases bench check-floorplan check-scan early

@@ -19,9 +19,10 @@ The figures below come from the commit that adds this sentence, flow variant `l3
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput of the sustained workload | at least 139.5 Mb/s | 139.77 Mb/s | `signoff run --only lock,design,bench,mutants` |
+| Throughput of the sustained workload | at least 139.5 Mb/s | 139.77 Mb/s | `signoff run --only lock,design,bench,coverage,mutants` |
 | Bench runs | all pass | 12 of 12 | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | same |
+| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.3% of branches | `signoff run --only coverage` |
 | Core clock, setup at slow, 1.08 V, 125 C | 140 MHz, slack at least 0 | -0.179 ns after placement and repair (estimate, placement parasitics) | R04 |
 | Register clock, setup | 50 MHz | +0.80 ns on the bounded crossing paths (estimate) | R04 |
 | Hold at slow and fast | slack at least 0 | not run (no clock tree yet) | |
@@ -43,7 +44,7 @@ The block is flat, so its own timing is its flat timing.
 - Clock tree, global and detailed routing, fill, GDS and the whole sign-off run in both modes.
 - The compare-select loop is 0.18 ns short after placement and repair; the next stage closes it after the tree.
 - The placer estimates 23% of its tiles overflowed, the main risk for global routing.
-- The scan shift simulation, the four-state simulation of the final netlist, the density and skew scripts, and coverage in CI.
+- The scan shift simulation, the four-state simulation of the final netlist, and the density and skew scripts.
 - RTL freeze, with the outline frozen into the limits.
 - The second stepping (rounding and the sticky overrun bit) as a metal-only change of spare cells.
 - The truncation register's flip-flops are spread over about 200 um, which the rounding change will have to span.
@@ -69,7 +70,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 
 | Target | What it does |
 | --- | --- |
-| `make -j2 ci` | model self-test, case check, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the floorplan, scan and spare checks, and `signoff run --early` |
+| `make -j2 ci` | model self-test, case check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the floorplan, scan and spare checks, and `signoff run --early` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place`, `make detail-place` | synthesis, floorplan and placement into `build/flow` |
 | `make image` | draws `doc/layout.png` from the placed database |

@@ -58,3 +58,13 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - 23.4% of tiles (placer)
      - not run
      - 1,470,215
+   * - R05
+     - l3
+     - this landing
+     - clock tree, repair stopped
+     - -1.42 before repair
+     - not read
+     - -0.94 before repair
+     - not run
+     - not run
+     - not read

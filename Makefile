@@ -16,7 +16,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/saloum_det/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place detail-place check-floorplan check-scan early image clean-flow
+.PHONY: synth floorplan place detail-place check-floorplan check-scan early image scan-shift clean-flow
 
 synth:
 	$(ORFS) synth
@@ -83,3 +83,10 @@ ci: model-test check-cases bench check-floorplan check-scan early
 image: detail-place
 	IMAGE_DB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=doc/layout.png \
 	    openroad -python -no_init scripts/layout_image.py
+
+# Shift a pattern through every scan chain of the legalized netlist
+scan-shift: detail-place
+	SCAN_ODB=$(FLOW_RESULTS)/3_place.odb \
+	    SCAN_CHAINS=$(WORK_HOME)/reports/ihp-sg13g2/saloum_det/$(FLOW_VARIANT)/scan_chains.txt \
+	    SCAN_WORK=build/scan_shift/$(FLOW_VARIANT) \
+	    $(PYTHON) scripts/scan_shift.py

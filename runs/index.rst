@@ -1,7 +1,7 @@
 Saloum-DET runs
 ===============
 
-Each row is one flow run.
+Each row is one flow run. Record R06 is a scan shift simulation of R04's database.
 Slack figures are at the slow corner in ``func``, from the stage named, and estimates where the stage has no extracted parasitics.
 Area is the flow's design area (cells and macros) at the last stage reached, or the synthesized area where the run stopped earlier.
 

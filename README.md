@@ -30,7 +30,7 @@ The figures below come from the commit that adds this sentence, flow variant `l3
 | Uncertainty, port budgets, drivers and loads | 0.21 / 0.05 ns; 2.9, 3.2, 3.6, 10 ns; `sg13g2_buf_2`, 20 fF | sdc, constrained and exceptions pass | `signoff run --early` on R04's database |
 | Starting utilization | 50%, spares included | 50.1% by the outline; 48.8% at the start of placement before the spare groups, which add 1.2% | R04 |
 | Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.75%, farthest cell 45.0 um | R04, `scripts/check_scan_spares.tcl` |
-| Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7 | R04 |
+| Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7; every chain shifts a pattern through on the legalized netlist | R04, R06 |
 | Macros | R0 or MX, pins facing their channels | all R0 or MX, channels of 63.4 and 62.7 um | R04, `scripts/check_floorplan.tcl` |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as set; no wire above Metal5 and nothing on TopMetal2 at placement | R04 |
 | Static IR drop | under 3% per rail | not run | |
@@ -44,7 +44,7 @@ The block is flat, so its own timing is its flat timing.
 - Clock tree, global and detailed routing, fill, GDS and the whole sign-off run in both modes. The first tree (R05) built, but the repair after it did not converge on `csr_ack`, which a fresh session times with 8.8 ns to spare; the flow session's constraints are to be settled first. Hold at the alignment macros' write data was -0.94 ns before repair.
 - The compare-select loop is 0.18 ns short after placement and repair; the next stage closes it after the tree.
 - The placer estimates 23% of its tiles overflowed, the main risk for global routing.
-- The scan shift simulation, the four-state simulation of the final netlist, and the density and skew scripts.
+- The scan shift simulation on the final netlist (it passes on the legalized one), the four-state simulation of the final netlist, and the density and skew scripts.
 - RTL freeze, with the outline frozen into the limits.
 - The second stepping (rounding and the sticky overrun bit) as a metal-only change of spare cells.
 - The truncation register's flip-flops are spread over about 200 um, which the rounding change will have to span.
@@ -74,3 +74,4 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place`, `make detail-place` | synthesis, floorplan and placement into `build/flow` |
 | `make image` | draws `doc/layout.png` from the placed database |
+| `make scan-shift` | shifts a pattern through every scan chain of the legalized netlist in Icarus |

@@ -374,6 +374,15 @@ proc spare_build { block db name_prefix kinds flop_master x y row_height } {
     foreach inst $line {
       $inst setLocation [expr { round($cursor_x * $dbu) }] [expr { round($cursor_y * $dbu) }]
       $inst setPlacementStatus PLACED
+      # Connect the supplies before dont_touch, which global_connect skips
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if { $type eq "POWER" } {
+          $iterm connect [$block findNet VDD]
+        } elseif { $type eq "GROUND" } {
+          $iterm connect [$block findNet VSS]
+        }
+      }
       if { [$inst findITerm CLK] eq "NULL" } {
         $inst setDoNotTouch 1
       }

@@ -11,6 +11,8 @@ Three faults of the flow showed up and were fixed before the next run.
 - The scan-out gates were added after the last supply connection: ``FAIL every supply pin is on a net scan_out_gate_0/VDD``. The supply connection now follows the stitching.
 
 With those fixes the chains and spares met their targets on this run.
+A fourth fault went unseen until the database of record R04 was read again: ``global_connect`` skips ``dont_touch`` instances (``[WARNING ODB-0383] spare_g79_xor2_0 is marked do not touch and will be skipped in global connections``), so 10,970 supply pins of the spare gates and ties were on no net.
+The spare script now connects each spare's supplies before it sets ``dont_touch``, and the spare check fails on any spare supply pin on no net; it failed on R04's database and passed after detailed placement was run again with the fix.
 
 .. code-block:: text
 

@@ -316,6 +316,12 @@ proc run_check { } {
       fail "spare cell $name does not follow spare_GROUP_KIND_N"
       continue
     }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        fail "spare cell $name has its [[$iterm getMTerm] getName] pin on no net"
+        break
+      }
+    }
     if { [string match tie* $kind] } {
       continue
     }

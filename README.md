@@ -13,7 +13,8 @@ Test command: `make -j2 ci`
 The design is not signed off.
 The RTL, the reference model and the testbench are complete, and the flow runs through detailed placement with scan chains and spare groups.
 Clock tree, routing, GDS and the whole sign-off run have not been run yet, and the RTL is not frozen.
-The figures below come from the commit that adds this sentence, flow variant `l3` (record R04 in `runs/`) and the sign-off runs named in the table.
+The figures below come from the runs named in the table, all on the RTL and constraints of commit 86d1456, flow variant `l3` (records R04 to R06 in `runs/`).
+Later commits changed scripts, records and the spare cells' supply connections; detailed placement run again with that fix gave the same spare figures.
 
 ## Targets and results
 

@@ -113,3 +113,10 @@ if { [llength $latches] > 0 } {
 if { [dict size $replaced] == 0 } {
   utl::error FLW 906 "scan_replace: no flip-flop found"
 }
+
+# Bind the reset exceptions to the scan flip-flops
+# Rebuilding a synchronizer's flip-flop drops the -to pin of the exceptions on
+# the reset ports, which leaves a bound on every path from those ports. Clear
+# them and read the constraints again.
+unset_path_exceptions -from [get_ports {rst_core_n rst_csr_n}]
+read_sdc $::env(SALOUM_SDC)

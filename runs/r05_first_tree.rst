@@ -26,7 +26,22 @@ The same database, written again by the tree step without the repair, was then t
    worst slack min -0.94
    csr_ack: 8.77 slack (MET) at the slow corner, 9.37 at the fast corner
 
-So ``csr_ack`` is not short of time with these constraints, and the flow's own session must hold other constraints for it, most likely those that the step reads before the project's SDC is read again.
-That is the first thing to settle in the next run, before the repair can be judged.
+So ``csr_ack`` is not short of time with these constraints, and the flow's own session held other constraints for it.
+Reading the flow's own SDC (``3_place.sdc``) first and the project's SDC after it, as the tree step does, gave the stalled figure:
+
+.. code-block:: text
+
+   Startpoint: rst_csr_n (input port clocked by clk_csr)
+   Endpoint: csr_ack (output port clocked by clk_csr)
+   Path Group: path delay
+      7.00    7.00   max_delay
+    -10.00   -3.00   output external delay
+                     -4.39   slack (VIOLATED)
+
+The flow's SDC held ``set_max_delay -ignore_clock_latency -from [get_ports {rst_csr_n}] 7.0000`` with no ``-to``.
+Scan replacement rebuilds the synchronizer's first flip-flop, which was the exception's ``-to`` pin, and the exception was then written without it, a bound on every path from the reset port.
+In the flow the test pins are free, so the reset bypass of test mode joins ``rst_csr_n`` to ``csr_ack``, and that bound met the port's 10 ns output budget.
+Scan replacement now clears the exceptions on the reset ports and reads the project's SDC again; the floorplan step's SDC then keeps ``-to [get_pins {u_csr_reset.u_sync.meta_q$_DFF_P_/D}]``.
+Sign-off reads the project's SDC afresh and was never affected.
 The setup figure is the compare-select loop before repair, and the hold figure is at the alignment macros' write data (``u_align_a.write_c1_q[6]`` to ``A_DIN[6]``), where the macro's hold time of 0.93 ns needs hold buffers.
 The clock reached the registers at about 2.2 ns and the macros' ``A_CLK`` at about 2.5 ns.

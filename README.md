@@ -42,7 +42,7 @@ The block is flat, so its own timing is its flat timing.
 
 ## Open items
 
-- Clock tree, global and detailed routing, fill, GDS and the whole sign-off run in both modes. The first tree (R05) built, but the repair after it did not converge on `csr_ack`, which a fresh session times with 8.8 ns to spare; the flow session's constraints are to be settled first. Hold at the alignment macros' write data was -0.94 ns before repair.
+- Clock tree, global and detailed routing, fill, GDS and the whole sign-off run in both modes. The first tree (R05) built, but the repair after it stalled on `csr_ack`, because scan replacement had left the flow's reset exception without its `-to` pin; that is fixed and the tree has not been run again. Hold at the alignment macros' write data was -0.94 ns before repair.
 - The compare-select loop is 0.18 ns short after placement and repair; the next stage closes it after the tree.
 - The placer estimates 23% of its tiles overflowed, the main risk for global routing.
 - The scan shift simulation on the final netlist (it passes on the legalized one), the four-state simulation of the final netlist, and the density and skew scripts.

@@ -95,15 +95,18 @@ if {$flow_mode} {
     set_output_delay {*}$core_clock -min 0.0 $core_scan_out
     set_output_delay {*}$csr_clock -min 0.0 $csr_scan_out
 } else {
-    # In func the scan inputs reach no flip-flop, since scan_en is held low,
-    # but every port keeps a budget, the tester's, so that none is unconstrained.
-    set_input_delay {*}$core_clock -max 10.0 $core_scan
+    # In func scan_en is low, so the scan inputs reach only the scan pins of
+    # the chains' first flip-flops, which no flip-flop then takes, and the scan
+    # outputs are held low. They keep a nominal 1 ns there so that no port is
+    # unconstrained, since the tester's 10 ns budget belongs to shift alone.
+    set scan_budget [dict get {func 1.0 shift 10.0} $mode]
+    set_input_delay {*}$core_clock -max $scan_budget $core_scan
     set_input_delay {*}$core_clock -min 0.0 $core_scan
-    set_input_delay {*}$csr_clock -max 10.0 $csr_scan
+    set_input_delay {*}$csr_clock -max $scan_budget $csr_scan
     set_input_delay {*}$csr_clock -min 0.0 $csr_scan
-    set_output_delay {*}$core_clock -max 10.0 $core_scan_out
+    set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
     set_output_delay {*}$core_clock -min 0.0 $core_scan_out
-    set_output_delay {*}$csr_clock -max 10.0 $csr_scan_out
+    set_output_delay {*}$csr_clock -max $scan_budget $csr_scan_out
     set_output_delay {*}$csr_clock -min 0.0 $csr_scan_out
 }
 

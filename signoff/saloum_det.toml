@@ -79,10 +79,11 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 
 # Scan ports in func
-# scan_en is held low in func, so no scan path is timed there, but the ports
-# keep the shift budget so that none is unconstrained.
+# scan_en is held low in func, so the scan inputs reach only scan pins that no
+# flip-flop takes and the scan outputs are held low. The ports keep a delay so
+# that none is unconstrained, a nominal 1 ns in place of the shift budget.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]

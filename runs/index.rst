@@ -2,6 +2,7 @@ Saloum-DET runs
 ===============
 
 Each row is one flow run. Record R06 is a scan shift simulation of R04's database.
+R07 is the landed flow on the landed RTL.
 Slack figures are at the slow corner in ``func``, from the stage named, and estimates where the stage has no extracted parasitics.
 Area is the flow's design area (cells and macros) at the last stage reached, or the synthesized area where the run stopped earlier.
 
@@ -66,5 +67,15 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - not read
      - -0.94 before repair
      - not run
+     - not run
+     - not read
+   * - R07
+     - fx
+     - this landing
+     - clock tree, repair stopped
+     - -1.162 as placed, -0.250 after placement repair, -0.363 during the tree's repair
+     - -387.9, -37.4 after placement repair
+     - not read
+     - not read
      - not run
      - not read

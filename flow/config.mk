@@ -131,14 +131,18 @@ export CTS_BUF_DISTANCE = 100
 # Repair after the tree in the hook, once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SALOUM_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.05
+# Hold margin after the tree (placement parasitics) and at global route
+export SALOUM_CTS_HOLD_MARGIN ?= 0.1
+export HOLD_SLACK_MARGIN ?= 0.05
 
 #-----------------------------------------------------------------------------
 # Routing and finishing
 #-----------------------------------------------------------------------------
 
+# Repair on a first global route in the hook, then route every net again
 export PRE_GLOBAL_ROUTE_TCL = $(SALOUM_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Fill without decap cells

@@ -1,4 +1,4 @@
-# Global routing layers for the router
+# Global routing layers, and the repair on a first global route
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -10,3 +10,43 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Repair with the parasitics of a first global route
+# The flow's own repair at this stage reroutes only the nets that it changed,
+# and that incremental route ended with congestion at path B's pair (R11). The
+# flow routes every net again after this hook (SKIP_INCREMENTAL_REPAIR), so the
+# repaired netlist gets a whole route of its own.
+proc saloum_grt_stamp { message } {
+    puts "global_route.tcl: [clock format [clock seconds] -format %H:%M:%S] $message"
+}
+saloum_grt_stamp "first global route"
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Slew, capacitance and fanout first, then the worst setup path, then hold
+# Setup repair works on the worst endpoint alone (-repair_tns 0): over the
+# whole loop (-repair_tns 100) it took 86 minutes for a gain of 0.015 ns more.
+set footprint {}
+if { [info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) } {
+    set footprint -match_cell_footprint
+}
+saloum_grt_stamp "repair_design"
+repair_design_helper
+saloum_grt_stamp "repair_timing -setup"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 {*}$footprint -verbose
+saloum_grt_stamp "repair_timing -hold"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Legalize the buffers and the resized cells, and connect their supplies
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+saloum_grt_stamp "repair done, the flow routes again"

@@ -36,8 +36,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SALOUM_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup, then hold, then legalize
+# Hold is repaired here with a margin over that of global route: placement
+# parasitics miss up to 0.23 ns of the hold slack that the first global route
+# finds at the macros' write data (R12), but a margin of 0.3 ns here had 7,799
+# endpoints to repair and grew the area by 5.2% before it was stopped (R12).
+set footprint {}
+if { [info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) } {
+    set footprint -match_cell_footprint
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$footprint -verbose
+repair_timing -hold -hold_margin $::env(SALOUM_CTS_HOLD_MARGIN) {*}$footprint -verbose
 detailed_placement
 check_placement -verbose
 

@@ -268,6 +268,35 @@ dict for {chain taken} $chains {
   dict set chains $chain $members
 }
 
+# Buffer a scan port beside its pin
+# The scan ports reach no logic until the chains exist, after the flow has
+# buffered its ports, so each gets its buffer here. The buffer starts at the
+# pin's point inside the core, off the notch; legalization places it.
+source [file join [file dirname [info script]] lshape.tcl]
+set core_outline [lshape_outline core]
+set port_buffer_master [$db findMaster sg13g2_buf_1]
+proc scan_port_buffer { block outline master name port_net buffered_net } {
+  lassign $outline core_x0 core_y0 core_x1 core_y1 notch_x notch_y
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [scan_port_xy $block $name] x y
+  set x [expr { min(max($x, $core_x0), $core_x1 - 2.0) }]
+  set y [expr { min(max($y, $core_y0), $core_y1 - 4.0) }]
+  if { $x > $notch_x - 2.0 && $y > $notch_y - 4.0 } {
+    if { $x - $notch_x < $y - $notch_y } {
+      set x [expr { $notch_x - 2.0 }]
+    } else {
+      set y [expr { $notch_y - 4.0 }]
+    }
+  }
+  set buffer_name [string map {[ _ ] {}} $name]_buffer
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Find the scan enable after its port buffer
 set scan_en_net [scan_forward_net [[$block findBTerm scan_en] getNet]]
 set tie_net [$block findNet scan_tie_lo]
@@ -277,6 +306,11 @@ set gate_master [$db findMaster sg13g2_and2_1]
 # scan_out is gated by scan_en, so it stays low in functional mode.
 dict for {chain members} $chains {
   set in_net [scan_forward_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  if { [llength [$in_net getBTerms]] != 0 } {
+    set port_net $in_net
+    set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    scan_port_buffer $block $core_outline $port_buffer_master "scan_in\[$chain\]" $port_net $in_net
+  }
   set previous_net $in_net
   set length 0.0
   lassign [scan_port_xy $block "scan_in\[$chain\]"] x y
@@ -342,6 +376,11 @@ dict for {chain members} $chains {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_en_net
+  if { [llength [$sink_net getBTerms]] != 0 } {
+    set port_net $sink_net
+    set sink_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    scan_port_buffer $block $core_outline $port_buffer_master "scan_out\[$chain\]" $sink_net $port_net
+  }
   [$gate findITerm X] connect $sink_net
   set last_box [[lindex $members end] getBBox]
   $gate setLocation [$last_box xMin] [$last_box yMin]

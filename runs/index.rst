@@ -119,4 +119,13 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - 0
      - see R11
      - 998,865 cells and 553,829 macros
-
+   * - R12
+     - g1, g2, t1
+     - 86d1456
+     - global route (g1, g2), tree (t1)
+     - -0.931 (g1)
+     - -396.7 (g1)
+     - +0.045 (g1, stopped)
+     - 0
+     - not run
+     - not read

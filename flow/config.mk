@@ -132,9 +132,8 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SALOUM_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN ?= 0.05
-# Hold margin after the tree (placement parasitics) and at global route
+# Hold margin of the repair after the tree, on placement parasitics
 export SALOUM_CTS_HOLD_MARGIN ?= 0.1
-export HOLD_SLACK_MARGIN ?= 0.05
 
 #-----------------------------------------------------------------------------
 # Routing and finishing

@@ -26,9 +26,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Slew, capacitance and fanout first, then the worst setup path, then hold
-# Setup repair works on the worst endpoint alone (-repair_tns 0): over the
-# whole loop (-repair_tns 100) it took 86 minutes for a gain of 0.015 ns more.
+# Slew, capacitance and fanout first, then the worst setup path
+# Setup repair works on the worst endpoint alone (-repair_tns 0): in R12 it
+# reached -0.931 ns in 9 minutes, where the flow's repair of setup and hold
+# over the whole loop (-repair_tns 100) took 86 minutes and ended setup at
+# -0.946 ns. Hold is left to the repair after the tree:
+# on global-route parasitics its repair took from a quarter of a minute to
+# several minutes an endpoint (R12).
 set footprint {}
 if { [info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) } {
     set footprint -match_cell_footprint
@@ -37,8 +41,6 @@ saloum_grt_stamp "repair_design"
 repair_design_helper
 saloum_grt_stamp "repair_timing -setup"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 {*}$footprint -verbose
-saloum_grt_stamp "repair_timing -hold"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

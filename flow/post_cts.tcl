@@ -37,10 +37,9 @@ read_sdc $::env(SALOUM_SDC)
 estimate_parasitics -placement
 
 # Repair setup, then hold, then legalize
-# Hold is repaired here with a margin over that of global route: placement
-# parasitics miss up to 0.23 ns of the hold slack that the first global route
-# finds at the macros' write data (R12), but a margin of 0.3 ns here had 7,799
-# endpoints to repair and grew the area by 5.2% before it was stopped (R12).
+# This is the flow's only hold repair (see global_route.tcl). A margin of
+# 0.3 ns here had 7,799 endpoints to repair and grew the area by 5.2% before
+# it was stopped (R12), so the margin stays at 0.1 ns.
 set footprint {}
 if { [info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) } {
     set footprint -match_cell_footprint

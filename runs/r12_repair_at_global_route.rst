@@ -33,9 +33,25 @@ Variant ``t1`` took ``mouth2``'s placed database through global placement, legal
 With a hold margin of 0.3 ns after the tree, the repair found 7,799 endpoints to repair and had grown the area by 5.2% after 6,690 iterations, stuck at -0.287 ns against that margin at ``u_align_a.u_ram_c0.u_macro/A_DIN[6]``, and was stopped.
 The margin after the tree stays at 0.1 ns, where ``mouth2``'s repair had 453 endpoints and inserted 519 buffers (+0.5%).
 
+Variant ``t1`` at global route
+------------------------------
+
+With the margin of 0.1 ns the tree's repair of ``t1`` ended setup at -0.273 ns (placement parasitics) and hold at +0.101 ns with 449 buffers (+0.5%).
+At global route, with the hook of commit 3cc7cf3 at four threads:
+
+.. code-block:: text
+
+   first global route        setup -1.099 ns, hold -0.116 ns
+   repair_design             41 slew and 57 capacitance violations; 128 buffers in 98 nets
+   repair_timing -setup      -repair_tns 0: 9 minutes, setup -0.749 ns (TNS -385.9 ns)
+   repair_timing -hold       margin 0.05 ns: 36 endpoints, worst u_smp_in.beat_data[8]/D;
+                             after 14 minutes still at its first endpoint
+
+The hold repair on global-route parasitics took about 16 s an endpoint in ``g1`` and several minutes in ``t1``, so its run time could not be bounded, and the hook no longer repairs hold.
+
 The flow now
 ------------
 
-- ``flow/global_route.tcl`` routes once, repairs design rules, the worst setup path (``-repair_tns 0``) and hold (margin ``HOLD_SLACK_MARGIN``, 0.05 ns) on that route's parasitics, legalizes, and leaves the flow to route every net again (``SKIP_INCREMENTAL_REPAIR = 1``).
-- ``flow/post_cts.tcl`` repairs setup, then hold with ``SALOUM_CTS_HOLD_MARGIN`` (0.1 ns).
+- ``flow/global_route.tcl`` routes once, repairs design rules and the worst setup path (``-repair_tns 0``) on that route's parasitics, legalizes, and leaves the flow to route every net again (``SKIP_INCREMENTAL_REPAIR = 1``).
+- ``flow/post_cts.tcl`` repairs setup, then hold with ``SALOUM_CTS_HOLD_MARGIN`` (0.1 ns); it is the flow's only hold repair, so hold on the routed layout may miss by what the routed wires add.
 - ``flow/scan_stitch.tcl`` gives each scan input and output a ``sg13g2_buf_1`` beside its pin. In ``t1`` every scan port reaches a buffer first, and ``scripts/check_scan_spares.tcl`` passed on the legalized database: eight chains of 682, 682, 682, 683, 683, 683, 683 and 42 flops, spares 3.75% of standard-cell area, farthest logic cell 41.4 um from a group, rounding cluster within 11.5 um of the truncation flops.

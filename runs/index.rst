@@ -122,10 +122,20 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
    * - R12
      - g1, g2, t1
      - 86d1456
-     - global route (g1, g2), tree (t1)
-     - -0.931 (g1)
-     - -396.7 (g1)
-     - +0.045 (g1, stopped)
+     - global route (g1, g2), detailed route (t1)
+     - -0.861 (t1, global route)
+     - -353.4 (t1, global route)
+     - -0.099 (t1, global route)
      - 0
-     - not run
-     - not read
+     - router 0 (t1)
+     - 1,558,780 (t1, global route)
+   * - R13
+     - base (clean clone of ff28b28)
+     - 86d1456
+     - whole sign-off
+     - -1.387 (func)
+     - -267.7 (func)
+     - -0.045
+     - 0
+     - router 0, kit main rules 0
+     - 1,005,042 cells and 553,829 macros

@@ -47,6 +47,9 @@ At global route, with the hook of commit 3cc7cf3 at four threads:
    repair_timing -hold       margin 0.05 ns: 36 endpoints, worst u_smp_in.beat_data[8]/D;
                              after 14 minutes still at its first endpoint
 
+In ``t1``'s tree, a short probe script (not kept) found 37 clock nets whose driver reaches at least one sink across a macro (the straight line between them crosses one): the farthest 926 um, on ``clknet_1_1_1_clk_core``, and a level-7 buffer of the register tree 583 um from the farthest of its seven sinks, all of them across a macro. A likely cause, not yet confirmed, is that the tree builder puts its upper buffers at the H-tree's points and moves those that fall on a macro to its far side.
+After global route the stage ended at setup -0.861 ns and hold -0.099 ns, with no overflow, and detailed routing ended with 0 violations, as in R13, which repeats this run.
+
 The hold repair on global-route parasitics took about 16 s an endpoint in ``g1`` and several minutes in ``t1``, so its run time could not be bounded, and the hook no longer repairs hold.
 
 The flow now

@@ -1159,44 +1159,123 @@ global_route -end_incremental
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that was not touched. The wires of that instance's nets are removed too and
 # the route repeated.
-set drt_args [list -output_drc $::env(REPORTS_DIR)/respin_drc.rpt -verbose 1]
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route {*}$drt_args } message] } {
+proc respin_detailed_route { } {
+  set block [ord::get_db_block]
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/respin_drc.rpt -verbose 1]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}$drt_args } message] } {
+      break
+    }
+    if { $attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] } {
+      respin_fail "detailed_route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      respin_fail "detailed_route stopped on an unknown instance: $message"
+    }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [respin_destroy_wire $net] } {
+        lappend cleared [$net getName]
+      }
+    }
+    respin_note "detailed_route attempt $attempt stopped with DRT-1231 at $inst_name/$pin_name; wires removed: $cleared"
+  }
+  if { ![design_is_routed] } {
+    write_db $::env(RESULTS_DIR)/respin_unrouted_nets.odb
+    respin_fail "the design has unrouted nets"
+  }
+  set violations 0
+  if { [file exists $::env(REPORTS_DIR)/respin_drc.rpt] } {
+    set drc [open $::env(REPORTS_DIR)/respin_drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+  }
+  respin_note "detailed route: $violations violations"
+  if { $violations > 0 } {
+    write_db $::env(RESULTS_DIR)/respin_drc_failed.odb
+    respin_fail "detailed route left $violations violations ($::env(REPORTS_DIR)/respin_drc.rpt)"
+  }
+}
+respin_detailed_route
+
+# Read the antenna report: each violating net's worst pin, ratio and limit
+proc respin_antenna_report { file } {
+  set violations [dict create]
+  set source [open $file]
+  set previous ""
+  foreach line [split [read $source] "\n"] {
+    if { [regexp {^Net: (\S+)} $line -> net] } {
+      continue
+    }
+    if { [regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] && [regexp {ratio:\s+([0-9.]+)} $previous -> ratio] && [regexp {ratio:\s+([0-9.]+)} $line -> limit] } {
+      set excess [expr { $ratio / $limit }]
+      if { ![dict exists $violations $net] || [lindex [dict get $violations $net] 1] < $excess } {
+        dict set violations $net [list $inst_name $excess]
+      }
+    }
+    set previous $line
+  }
+  close $source
+  return $violations
+}
+
+# Give antenna-violating nets more gate area
+# A trunc_value_q net that lost its word_q pins keeps its long wire to the
+# register read multiplexer with less gate area, and the overrun event is a new
+# long net to one gate, so both can break the antenna ratio. A diode would be a
+# new cell, so both inputs of an unused spare NAND2 beside the violating pin go
+# on the net, one gate for each 1.5 times the limit, and the net is routed again.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set report $::env(REPORTS_DIR)/respin_antennas.log
+  set count [check_antennas -report_file $report]
+  respin_note "antenna check $round: $count violating nets"
+  if { $count == 0 || $round == 3 } {
     break
   }
-  if { $attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] } {
-    respin_fail "detailed_route stopped: $message"
+  set violations [respin_antenna_report $report]
+  if { [dict size $violations] == 0 } {
+    respin_fail "check_antennas reports $count nets, but $report names none"
   }
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    respin_fail "detailed_route stopped on an unknown instance: $message"
-  }
-  set cleared {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [respin_destroy_wire $net] } {
-      lappend cleared [$net getName]
+  global_route -start_incremental
+  dict for {name item} $violations {
+    lassign $item inst_name excess
+    set net [$block findNet $name]
+    set inst [$block findInst $inst_name]
+    if { $net eq "NULL" || $inst eq "NULL" } {
+      respin_fail "antenna report names $name at $inst_name, which the database does not hold"
     }
+    set change sticky
+    if { [dict exists $trunc_root $net] || [string match respin_round* $name] || [string match respin_table* $name] } {
+      set change rounding
+    }
+    set gates [expr { int(ceil($excess / 1.5)) }]
+    for { set index 0 } { $index < $gates } { incr index } {
+      if { [respin_loads $net] + 2 > 8 } {
+        respin_fail "antenna net $name has no room for two more loads"
+      }
+      set load [respin_take ::spare_gates nand2 [respin_center $inst] $change]
+      respin_connect $load A $net
+      respin_connect $load B $net
+      $load setDoNotTouch 1
+      respin_note "  $name: ratio [format %.2f $excess] times the limit at $inst_name; both inputs of [$load getName] ([format %.1f [respin_distance [respin_center $load] [respin_center $inst]]] um away) added ($change)"
+    }
+    respin_destroy_wire $net
   }
-  respin_note "detailed_route attempt $attempt stopped with DRT-1231 at $inst_name/$pin_name; wires removed: $cleared"
+  global_route -end_incremental
+  respin_detailed_route
 }
-if { ![design_is_routed] } {
-  write_db $::env(RESULTS_DIR)/respin_unrouted_nets.odb
-  respin_fail "the design has unrouted nets"
+foreach change {rounding sticky} {
+  set insts [expr { [dict exists $used_spares $change] ? [dict get $used_spares $change] : {} }]
+  respin_note "$change uses [llength $insts] spare cells after the antenna repair"
+  if { [llength $insts] > 30 } {
+    respin_fail "$change uses [llength $insts] spare cells, more than 30"
+  }
 }
-set violations 0
-if { [file exists $::env(REPORTS_DIR)/respin_drc.rpt] } {
-  set drc [open $::env(REPORTS_DIR)/respin_drc.rpt]
-  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-  close $drc
-}
-respin_note "detailed route: $violations violations"
-if { $violations > 0 } {
-  write_db $::env(RESULTS_DIR)/respin_drc_failed.odb
-  respin_fail "detailed route left $violations violations ($::env(REPORTS_DIR)/respin_drc.rpt)"
-}
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/respin_antennas.log]
-respin_note "antenna check: $antennas violating nets (not repaired: a diode would be a new cell)"
 respin_check_placement "after routing"
 if { [catch { estimate_parasitics -global_routing }] } {
   estimate_parasitics -placement

@@ -356,10 +356,12 @@ proc run_check { } {
     }
     set tied {}
     set driven {}
+    set input_nets {}
     foreach iterm [$inst getITerms] {
       if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" } {
         continue
       }
+      lappend input_nets [$iterm getNet]
       set found [source_of [$iterm getNet]]
       if { [lindex $found 0] eq "pin" && [string match sg13g2_tie* [[[[lindex $found 1] getInst] getMaster] getName]] } {
         lappend tied [[$iterm getMTerm] getName]
@@ -386,6 +388,13 @@ proc run_check { } {
       } elseif { $kind ne "flop" } {
         fail "spare gate $name drives $loads loads"
       }
+      continue
+    }
+
+    # A spare gate whose inputs all sit on one net and whose output is open
+    # adds gate area to that net against an antenna violation
+    if { $kind ne "flop" && [llength $tied] == 0 && $loads == 0 && [llength [lsort -unique $input_nets]] == 1 } {
+      dict incr used_spares "$kind as antenna load"
       continue
     }
 

@@ -425,6 +425,8 @@ It finds the truncation register and the other registers by name, the ``word_q``
 Where an existing net carries a needed signal it is used, and the rest is built from the spare gates nearest the change.
 The script fails when a match count differs from the expected one, when a change uses more than 30 spare cells, or when any instance's master, origin or orientation differs from the base.
 The touched nets are routed again incrementally, and the metal fill is drawn again.
+A net that loses its ``word_q`` loads keeps its long wire to the register read multiplexer with less gate area, and the overrun event becomes a long net to one gate, so either can break the antenna ratio after routing.
+No diode can be added, so both inputs of an unused spare NAND2 beside the violating pin go on such a net, and it is routed again; these gates count among the change's spares.
 
 You build and check the respin with these targets, after the base's final results exist:
 

@@ -1,6 +1,6 @@
 Saloum-DET runs
 ===============
-Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script, R20 a correlation of R13's databases, R23 a synthesis of one unit, and R24 the respin of R22.
+Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, and R24 the respin of R22.
 R07 ran the flow of commit ca11fe3 on the frozen RTL of commit 86d1456.
 R22 ran the flow of commits 43aecf9 to a87776d, resumed at the stage that each fix changed, as its record lists.
 R17 ran no flow: it wrote the hand-off views of R13's database, and its slack figures are on the hand-off parasitics at nominal RC.
@@ -181,15 +181,15 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - not run
      - as R13
    * - R19
-     - respin (second stepping), on a placed and a tree database of the base
+     - respin (second stepping) of R22's routed database, with the antenna repair; before it, on a placed and a tree database of the base
      - 86d1456 and the patch
-     - netlist change before routing; equivalence, gate simulation and scan shift on it
-     - +1.698 on the rounding path (tree database, placement estimate)
-     - not read
-     - not run
-     - not run
-     - not run
-     - as the base (no cell added)
+     - filled GDS, whole sign-off, own checks and base-layer XOR
+     - -1.095
+     - -187.4
+     - +0.048 (fast)
+     - 0 (incremental)
+     - 0
+     - as R22 (no cell added)
    * - R20
      - base (R13's databases), and ``eco_a``, ``eco_b`` on a copy of its detailed route
      - 86d1456

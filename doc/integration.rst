@@ -305,5 +305,6 @@ Spare cells
 -----------
 
 The base holds 762 spare groups and 4 spare scan flip-flops, 3.38% of the standard-cell area, with every logic cell within 42.0 um of a group (R22).
-The second stepping uses 38 of them: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI), and routes six nets over the antenna ratio in doing so (R24).
+The second stepping uses 46 of them: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2), 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI), and 8 NAND2 gates whose inputs add gate area to six nets that would otherwise break the antenna ratio (R19).
+Those eight gates have their outputs open.
 After it, 2 spare flip-flops and the other cells of the 762 groups are left for a later change.

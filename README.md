@@ -11,7 +11,7 @@ Test command: `make -j2 ci`
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its flow, checks and Makefile are those of commit 1ea0386, and the commits after it change documents, the pending list and the recorded sign-off figures only.
+Release 1.0 is commit 963f787. Its flow, checks and Makefile are those of commit 1ea0386, and its second stepping is R24's, with six nets over the antenna ratio. The commits after it add the respin's antenna repair, and the figures below are those of the repaired respin (R19).
 Neither revision is signed off.
 The base (R22) misses setup at the slow corner by 1.095 ns, 646 of its 661 failing endpoints in the compare-select loop, and has 59 pins over slew and 20 over capacitance at path B's SRAM pin registers. Every other sign-off check passes, as do the project's own checks, and each miss stands in `signoff/pending` with its cause.
 The second stepping (R19) is a metal-only change of R22's routed database. Its base layers are identical to the base's, its netlist is equivalent to the patched RTL, and it passes the patched bench and every own check. Its sign-off is open on the base's misses alone.

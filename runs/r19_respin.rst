@@ -3,7 +3,7 @@ R19 Second stepping as a metal-only respin
 
 The second stepping (rounded feedback word, sticky overrun bit) is built from spare cells on the base's routed database by ``flow/respin.tcl``, into variant ``respin``.
 The script was developed on two databases of the committed flow, read only: the legalized ``3_place.odb`` of a CI clone of commit 43aecf9, and the ``4_cts.odb`` of a release build of commit ef971fe, both of the frozen RTL 86d1456.
-Then ``make respin THREADS=6``, ``make respin-signoff THREADS=6`` and ``make respin-checks THREADS=6`` ran with the ``flow/respin.tcl`` of commit 9e1f048 on a copy of R22's final database, GDS and chain report, with the flow's synthesis of the patched RTL from ``make respin-synth``.
+Then ``make respin THREADS=6``, ``make respin-signoff THREADS=6`` and ``make respin-checks THREADS=6`` ran with the ``flow/respin.tcl`` of commit b1c16cf on a copy of R22's final database, GDS and chain report, with the flow's synthesis of the patched RTL from ``make respin-synth``.
 R24 is the same respin without the antenna repair below.
 
 What the script matches

@@ -403,18 +403,3 @@ $(HANDOFF_OUT)/check/netlist_%.tsv: $(HANDOFF_OUT)/saloum_det_%.lib $(HANDOFF_LA
 pin-table:
 	PIN_TABLE_ODB=$(HANDOFF_RESULTS)/6_final.odb PIN_TABLE_RST=doc/pins.rst \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/pin_table.tcl
-
-# Prove the compare-select array's restructured RTL equal to the frozen RTL's
-# LOOP_EQUIV_RTL names the file under test, so that a deliberately wrong copy can
-# be shown to fail.
-LOOP_REFERENCE ?= 86d1456
-LOOP_EQUIV_RTL ?= rtl/acs_array.sv
-
-.PHONY: loop-equiv
-loop-equiv:
-	mkdir -p build/loop_equiv
-	git show $(LOOP_REFERENCE):rtl/acs_array.sv \
-	    | sed 's/^module acs_array\b/module acs_array_reference/' > build/loop_equiv/reference.sv
-	cp $(LOOP_EQUIV_RTL) build/loop_equiv/candidate.sv
-	yosys -q -l build/loop_equiv/equiv.log scripts/loop_equiv.ys
-	grep -h "are proven and" build/loop_equiv/equiv.log

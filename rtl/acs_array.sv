@@ -50,32 +50,6 @@ module acs_array #(
     return difference[17];
   endfunction
 
-  // Compare two candidates from their carry-save form
-  // right - left is right_sum + right_carry + ~left_sum + ~left_carry + 2. Two rows
-  // of full adders reduce the four vectors to two, the two's complement increments
-  // entering as the free carry-in bits, and only the sign of the last sum is formed.
-  // The candidates' own adders then stay out of the comparison's path.
-  function automatic logic greater_cs(input logic [17:0] left_sum, input logic [17:0] left_carry,
-                                      input logic [17:0] right_sum, input logic [17:0] right_carry);
-    logic [17:0] negated_sum;
-    logic [17:0] negated_carry;
-    logic [17:0] first_sum;
-    logic [17:0] first_carry;
-    logic [17:0] second_sum;
-    logic [17:0] second_carry;
-    logic [17:0] difference;
-    negated_sum = ~left_sum;
-    negated_carry = ~left_carry;
-    first_sum = right_sum ^ right_carry ^ negated_sum;
-    first_carry = {(right_sum[16:0] & right_carry[16:0])
-                 | (negated_sum[16:0] & (right_sum[16:0] ^ right_carry[16:0])), 1'b1};
-    second_sum = first_sum ^ first_carry ^ negated_carry;
-    second_carry = {(first_sum[16:0] & first_carry[16:0])
-                  | (negated_carry[16:0] & (first_sum[16:0] ^ first_carry[16:0])), 1'b1};
-    difference = second_sum + second_carry;
-    return difference[17];
-  endfunction
-
   // Hold the loop registers
   // They are packed, so that synthesis keeps them as plain registers and not as a memory
   logic [STATES-1:0][17:0] path_metric;
@@ -122,8 +96,6 @@ module acs_array #(
     localparam int B = (state >> (STATE_BITS - 2)) & 1;
 
     logic [17:0] candidate [4];
-    logic [17:0] candidate_sum [4];
-    logic [17:0] candidate_carry [4];
     logic [11:0] lookup [4][4];
 
     // Add path metric, branch metric and feedback
@@ -150,8 +122,6 @@ module acs_array #(
       assign carry_bits = {(metric_operand[16:0] & feedback_operand[16:0])
                         | (branch_operand[16:0] & (metric_operand[16:0] ^ feedback_operand[16:0])), 1'b0};
 
-      assign candidate_sum[choice] = sum_bits;
-      assign candidate_carry[choice] = carry_bits;
       assign candidate[choice] = sum_bits + carry_bits;
 
       // Look up the next feedback of this predecessor
@@ -169,12 +139,12 @@ module acs_array #(
     logic over_31;
     logic upper_wins;
 
-    assign over_10 = greater_cs(candidate_sum[1], candidate_carry[1], candidate_sum[0], candidate_carry[0]);
-    assign over_32 = greater_cs(candidate_sum[3], candidate_carry[3], candidate_sum[2], candidate_carry[2]);
-    assign over_20 = greater_cs(candidate_sum[2], candidate_carry[2], candidate_sum[0], candidate_carry[0]);
-    assign over_21 = greater_cs(candidate_sum[2], candidate_carry[2], candidate_sum[1], candidate_carry[1]);
-    assign over_30 = greater_cs(candidate_sum[3], candidate_carry[3], candidate_sum[0], candidate_carry[0]);
-    assign over_31 = greater_cs(candidate_sum[3], candidate_carry[3], candidate_sum[1], candidate_carry[1]);
+    assign over_10 = greater(candidate[1], candidate[0]);
+    assign over_32 = greater(candidate[3], candidate[2]);
+    assign over_20 = greater(candidate[2], candidate[0]);
+    assign over_21 = greater(candidate[2], candidate[1]);
+    assign over_30 = greater(candidate[3], candidate[0]);
+    assign over_31 = greater(candidate[3], candidate[1]);
 
     // Play the final of the tournament
     // Written as gates so that synthesis cannot share one subtractor behind a multiplexer
@@ -186,38 +156,36 @@ module acs_array #(
     assign decision[state] = upper_wins ? {1'b1, over_32} : {1'b0, over_10};
 
     // Select the winner, or hold between steps
-    // Each pair's winner is taken as soon as its own comparison is known, and the
-    // load or hold of the register is applied to both pairs' winners, so that the
-    // final's result drives only the last multiplexer before each register.
-    logic [17:0] lower_metric;
-    logic [17:0] upper_metric;
-    logic [17:0] lower_metric_next;
-    logic [17:0] upper_metric_next;
-    logic [17:0] lower_copy_next;
-    logic [17:0] upper_copy_next;
+    logic [3:0] winner;
+    logic [3:0] take_metric;
+    logic [3:0] take_copy;
+    logic [3:0] take_feedback;
 
-    assign lower_metric = over_10 ? candidate[1] : candidate[0];
-    assign upper_metric = over_32 ? candidate[3] : candidate[2];
+    for (genvar choice = 0; choice < 4; choice++) begin : g_take
+      assign winner[choice] = (decision[state] == 2'(choice));
+      assign take_metric[choice] = load_metric && winner[choice];
+      assign take_copy[choice] = step_en && winner[choice];
+      assign take_feedback[choice] = load_feedback && winner[choice];
+    end
 
-    assign lower_metric_next = ({18{load_metric}} & lower_metric) | ({18{hold}} & path_metric[state]);
-    assign upper_metric_next = ({18{load_metric}} & upper_metric) | ({18{hold}} & path_metric[state]);
-    assign metric_next[state] = upper_wins ? upper_metric_next : lower_metric_next;
+    assign metric_next[state] = ({18{take_metric[0]}} & candidate[0])
+                              | ({18{take_metric[1]}} & candidate[1])
+                              | ({18{take_metric[2]}} & candidate[2])
+                              | ({18{take_metric[3]}} & candidate[3])
+                              | ({18{hold}} & path_metric[state]);
 
-    assign lower_copy_next = step_en ? lower_metric : metric_copy[state];
-    assign upper_copy_next = step_en ? upper_metric : metric_copy[state];
-    assign metric_copy_next[state] = upper_wins ? upper_copy_next : lower_copy_next;
+    assign metric_copy_next[state] = ({18{take_copy[0]}} & candidate[0])
+                                   | ({18{take_copy[1]}} & candidate[1])
+                                   | ({18{take_copy[2]}} & candidate[2])
+                                   | ({18{take_copy[3]}} & candidate[3])
+                                   | ({18{!step_en}} & metric_copy[state]);
 
     for (genvar branch = 0; branch < 4; branch++) begin : g_select
-      logic [11:0] lower_lookup;
-      logic [11:0] upper_lookup;
-      logic [11:0] lower_feedback_next;
-      logic [11:0] upper_feedback_next;
-
-      assign lower_lookup = over_10 ? lookup[1][branch] : lookup[0][branch];
-      assign upper_lookup = over_32 ? lookup[3][branch] : lookup[2][branch];
-      assign lower_feedback_next = ({12{load_feedback}} & lower_lookup) | ({12{hold}} & feedback[state][branch]);
-      assign upper_feedback_next = ({12{load_feedback}} & upper_lookup) | ({12{hold}} & feedback[state][branch]);
-      assign feedback_next[state][branch] = upper_wins ? upper_feedback_next : lower_feedback_next;
+      assign feedback_next[state][branch] = ({12{take_feedback[0]}} & lookup[0][branch])
+                                          | ({12{take_feedback[1]}} & lookup[1][branch])
+                                          | ({12{take_feedback[2]}} & lookup[2][branch])
+                                          | ({12{take_feedback[3]}} & lookup[3][branch])
+                                          | ({12{hold}} & feedback[state][branch]);
     end
   end
 

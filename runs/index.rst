@@ -230,3 +230,13 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - 0 (incremental)
      - 0
      - as R22 (no cell added)
+   * - R25
+     - base, carry-save compare in ``acs_array``
+     - 4bed634
+     - clock tree (stopped in its second setup repair)
+     - -0.839 (estimate, when stopped)
+     - -446.7 (estimate)
+     - not read
+     - not run
+     - not run
+     - 1,996,571 (synthesis)

@@ -56,7 +56,7 @@ Slack figures are at sign-off, on extracted parasitics.
 
 ## Open items
 
-- Setup at the slow corner, -1.095 ns on 661 endpoints (R22). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Four flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated) and R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed. A carry-save comparison takes 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate); it is an RTL change and was not made.
+- Setup at the slow corner, -1.095 ns on 661 endpoints (R22). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Four flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated) and R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
 - Slew at 59 pins and capacitance at 20 (R22). Path B's SRAM pin registers now sit at their macros' pins, and the long nets moved to their logic side, where an `xnor2_1` drives about 200 um to each write-data register. The design-rule repair after detailed routing reported nothing left on these nets; why it does not see them was not found.
 - R22 was stopped and resumed at three stages after fixes, so no single `make signoff` has run from a clean clone of the release commit. The commits after the first touch no script of synthesis, floorplan or placement.
 - The kit's extra DRC rules and its density deck have not been run on either layout.

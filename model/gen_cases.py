@@ -12,6 +12,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import saloum_model  # noqa: E402
 from channel import Frame, frame_bits, make_link, oracle, transmit  # noqa: E402
 from saloum_model import (DECODE_LAG, DRAIN_IDLE_RESET, EST_LATENCY_MAX, PILOT_BITS,  # noqa: E402
                           Estimate, Stimulus, coefficient_set, run_model, write_case, write_trace)
@@ -139,6 +140,7 @@ class Case:
     noisy: bool = False
     history_check: bool = False
     first_mark_ties: list = None
+    live_marks: int = None
 
 
 def quiet_link(seed, delay_a=2, delay_b=6, es_n0_db=QUIET_ES_N0_DB):
@@ -205,8 +207,20 @@ def case_overrun():
     transmission = send_with_estimates(timeline, link, frames, [50, 60, EST_LATENCY_MAX + 1, 50, 50])
     late = timeline.pilot_cycle(transmission, 2) + 200
     timeline.estimate(oracle(link, frames[2].tag), late)
-    return Case("overrun", timeline, "third frame's estimate one cycle past the limit, then a stale copy of it",
-                dirty={frames[2].tag}, overruns=1)
+
+    # Drop every other frame, so that four marks lie 512 steps apart and three of them are live at once.
+    # The kept frames' estimates end 96, 95, 95, 96 and 94 cycles after their pilots, so the cycles between
+    # marks alternate between odd and even counts, and a mark store that lost its order would overwrite a
+    # mark that a pointer still has to cross.
+    kept_latency = iter([EST_LATENCY_MAX, EST_LATENCY_MAX - 1, EST_LATENCY_MAX - 1, EST_LATENCY_MAX,
+                         EST_LATENCY_MAX - 2])
+    alternate = timeline.new_frames(9, 512)
+    latencies = [EST_LATENCY_MAX + 1 if index % 2 else next(kept_latency) for index in range(len(alternate))]
+    send_with_estimates(timeline, link, alternate, latencies)
+    return Case("overrun", timeline, "third frame's estimate one cycle past the limit, then a stale copy of it, "
+                "then every other frame of nine dropped the same way, with the kept frames' estimates "
+                "at the limit or up to two cycles inside it",
+                dirty={frames[2].tag} | {frame.tag for frame in alternate[1::2]}, overruns=5, live_marks=3)
 
 
 def case_core_reset(name, in_packet):
@@ -411,6 +425,17 @@ def bit_errors(case, result):
     return errors, counted
 
 
+def decodes_alike(stimulus, result, marks):
+    """Whether the model with a smaller mark store gives the same bytes and registers."""
+    kept = saloum_model.MARKS
+    saloum_model.MARKS = marks
+    try:
+        other = run_model(stimulus)
+    finally:
+        saloum_model.MARKS = kept
+    return other.data == result.data and other.summary() == result.summary()
+
+
 def in_flight_at_reset(result):
     """Bits that leave within 64 cycles before a core reset, whose byte timing the model cannot place."""
     problems = []
@@ -452,6 +477,8 @@ def build(name, trace=False):
         ties = result.control.epochs[0].mark_ties[:1]
         if ties != [case.first_mark_ties]:
             problems.append(f"the first mark's best metric is shared by states {ties}, not {case.first_mark_ties}")
+    if case.live_marks is not None and decodes_alike(stimulus, result, marks=case.live_marks - 1):
+        problems.append(f"a store of {case.live_marks - 1} marks decodes the case alike")
     if not result.data:
         problems.append("no bytes decoded")
     if case.other_stepping is not None and run_model(stimulus, stepping=case.other_stepping).data == result.data:

@@ -318,7 +318,7 @@ def test_case_reproduces():
     stimulus, params, expected = model.read_case(folder)
     result = model.run_model(stimulus)
     assert result.data == expected, "overrun case differs from expected.hex"
-    assert result.summary()["OVERRUNS"] == 1
+    assert result.summary()["OVERRUNS"] == 5
 
 
 def main():

@@ -25,6 +25,7 @@ Its first frame is silent, starts on the first beat after reset and has a packet
 The generator reruns the model with each path's I or Q history starting at -1 instead of zero, and refuses the case unless the bytes change every time.
 The frame's last beat leaves states 6 and 7 tied at the best metric when the drain records its mark, so the mark's tie rule decides the frame's last byte, and the generator checks that tie as well.
 The second stepping's bench plays the base-stepping cases workload, gaps, est_late, core_reset_frame, core_reset_packet, mistag and drain as well, so the generator refuses any of them whose bytes or final registers differ when the model runs the second stepping.
+The overrun case's kept frames have estimates that end 96, 95, 95, 96 and 94 cycles after their pilots, so its marks lie an odd and an even number of cycles apart in turn, and the generator refuses the case unless the model with a store of two marks decodes it differently.
 It also refuses a case in which a mark is replaced before a pointer crosses it, the event queue holds more than EVENTS entries, ``est_ready`` is low outside a reset, or a decoded bit is due to leave within 64 cycles of a core reset.
 
 .. list-table::
@@ -47,9 +48,9 @@ It also refuses a case in which a mark is replaced before a pointer crosses it, 
      - 7,703
      - 576
    * - overrun
-     - third frame's estimate one cycle later, so the frame is dropped, then a stale copy
-     - 5,617
-     - 257
+     - third frame's estimate one cycle later, so the frame is dropped, then a stale copy, then nine frames of which every other one is dropped the same way, so that three marks are live at once
+     - 10,285
+     - 579
    * - core_reset_frame
      - ``rst_core_n`` low for 3 cycles in mid-frame, ``DRAIN_IDLE`` of 0x40 before it
      - 9,730

@@ -164,6 +164,14 @@ The block contributes none over its L of 2,872,800 um2, so the chip's straps and
 With two straps every 151.2 um, straps of 18.9 um reach 25% over the block on their own, and 52.9 um reach 70%.
 Narrower straps need TopMetal2 fill between them, to the kit's fill rules.
 
+Density over the notch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's density deck (``run_drc.py --density_only``, 17 minutes at three threads) was run on R22's GDS, which it reads as a whole chip over the 2,000 by 1,710 um box.
+It reports 30 violations, every one of them in a rule over the whole box or in an 800 um window that overlaps the L's notch (from 11% to 86% of the window): the global minima of Activ (30.7% against 35%), Metal2 to Metal5 (29.8% to 34.5%) and TopMetal2 (0%), and the windowed minima AFil.g2 and M1Fil.h to M5Fil.h in three to five of the windows that reach into the notch, Metal4's also in the one from (800, 400) to (1600, 1200) um.
+The deck's own layer areas, taken over the L's 2,872,800 um2 instead of the box, give Activ 36.6% and Metal2 to Metal5 35.5% to 41.1%, and Metal4 in the last window 28.0% of the window's part inside the L, all within the limits; the project's own density check, which measures each owned layer inside the L, passes (``make layer-density``).
+The chip must therefore fill the notch, as it fills TopMetal2, to the kit's density rules.
+
 Clocks and resets
 -----------------
 

@@ -1,8 +1,9 @@
 Saloum-DET runs
 ===============
-Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, and R24 the respin of R22.
+Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, and R27 the routed repair stage alone on copies of R22's routed database.
 R07 ran the flow of commit ca11fe3 on the frozen RTL of commit 86d1456.
 R22 ran the flow of commits 43aecf9 to a87776d, resumed at the stage that each fix changed, as its record lists.
+R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f.
 R17 ran no flow: it wrote the hand-off views of R13's database, and its slack figures are on the hand-off parasitics at nominal RC.
 Slack figures are at the slow corner in ``func``, from the stage named, and estimates where the stage has no extracted parasitics.
 Area is the flow's design area (cells and macros) at the last stage reached, or the synthesized area where the run stopped earlier.
@@ -240,3 +241,23 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - not run
      - not run
      - 1,996,571 (synthesis)
+   * - R26
+     - base and its respin, one ``make signoff``
+     - 86d1456
+     - filled GDS, whole sign-off and own checks
+     - -1.095
+     - -186.3
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 1,568,255 (cells and macros), as R22
+   * - R27
+     - routed repair stage on a copy of R22's routed database, buffers at violating drivers
+     - 86d1456
+     - routed repair and its incremental route
+     - -1.139
+     - -175.5
+     - +0.059
+     - not read
+     - 3 antenna nets
+     - not read

@@ -9,24 +9,25 @@ The second stepping rounds the residual feedback term and adds a sticky overrun 
 
 Test command: `make -j2 ci`
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 963f787. Its flow, checks and Makefile are those of commit 1ea0386, and its second stepping is R24's, with six nets over the antenna ratio. The commits after it add the respin's antenna repair, and the figures below are those of the repaired respin (R19).
+Release 1.1 is commit 7ee19d4 (its files equal those of 083129f). R26 built it with one `make signoff` on a fresh clone: the base from synthesis to the filled GDS, its sign-off and own checks, then the second stepping as a metal-only respin of that base and its checks, with nothing stopped or changed by hand.
+Release 1.0 was commit 963f787, with R22's base, built in four pieces, and R24's respin, which had six nets over the antenna ratio; the respin's antenna repair (R19) came after it.
 Neither revision is signed off.
-The base (R22) misses setup at the slow corner by 1.095 ns, 646 of its 661 failing endpoints in the compare-select loop, and has 59 pins over slew and 20 over capacitance at path B's SRAM pin registers. Every other sign-off check passes, as do the project's own checks, and each miss stands in `signoff/pending` with its cause.
-The second stepping (R19) is a metal-only change of R22's routed database. Its base layers are identical to the base's, its netlist is equivalent to the patched RTL, and it passes the patched bench and every own check. Its sign-off is open on the base's misses alone.
-The RTL is frozen at commit 86d1456 with the outline (Saloum-DET specification, section RTL freeze), and the design stays at eight states (R14).
+The base (R26, equal to R22 in every figure) misses setup at the slow corner by 1.095 ns, 646 of its 661 failing endpoints in the compare-select loop, and has 59 pins over slew and 20 over capacitance at path B's SRAM pin registers. Every other sign-off check passes, as do the project's own checks, and each miss stands in `signoff/pending` with its cause.
+The second stepping is a metal-only change of the base's routed database. Its base layers are identical to the base's, its netlist is equivalent to the patched RTL, and it passes the patched bench and every own check. Its sign-off is open on the base's misses alone.
+The RTL is frozen at commit 86d1456 with the outline (Saloum-DET specification, section RTL freeze), and the design stays at eight states (R14); a carry-save comparison in the loop was built and returned (R25).
 
 ## Targets and results
 
-Figures of the base come from R22, a release build of commit 43aecf9, resumed through a87776d as its record lists, and those of the second stepping from R19, its respin on R22's routed database with the antenna repair, unless the row names another run.
+Figures of the base come from R26, the one-piece build of commit 7ee19d4, where every figure that R22 also printed came out the same; those of the second stepping come from R19, the respin with the antenna repair on R22's routed database (run at six threads on a copy), unless the row names another run.
 Slack figures are at sign-off, on extracted parasitics.
 
 | Target | Specification | Base | Second stepping |
 | --- | --- | --- | --- |
 | Throughput of the sustained workload | at least 139.5 Mb/s | 139.77 Mb/s (`bench`) | 139.77 Mb/s on the patched RTL (`bench`) |
 | Bench runs on RTL and netlists | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and final netlists (`bench`, `gatesim`) | 16 of 16 on the patched RTL, 24 of 24 on its synthesized and final netlists |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% (`mutants`) | 86.7%, 95% on the patched RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% (`mutants`, R26); 90%, 100% once the overrun case keeps three marks live (CI on 34f3ebd); the three survivors cannot show at the ports, as the bench notes explain | 86.7%, 95% on the patched RTL |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.3% of branches (`coverage`), also in CI | 99.4%, 98.3% on the patched RTL |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass; equivalence against the flow's synthesis of the patched RTL |
 | Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -1.095 ns on 661 endpoints, 646 of them in the compare-select loop | -1.095 ns on 664 endpoints, the base's loop |
@@ -45,7 +46,7 @@ Slack figures are at sign-off, on extracted parasitics.
 | Clock tree | leaf clusters of at most 8, R7 | passes; `clk_core` skew 0.830 ns at slow, insertion 2.20 to 3.03 ns; the compare-select loop's 696 registers 0.506 ns (own check, sign-off parasitics not read, so estimates) | passes with the used spare flops accepted on either clock's leaf |
 | Global route | no overflow | 0 | no new overflow (incremental) |
 | Routing, antennas | clean | router 0 violations, no opens or shorts; antennas pass (`routing`, `antenna`) | router 0 violations; antennas pass after spare gate area was added to six nets (`routing`, `antenna`) |
-| DRC, LVS | clean | the kit's main DRC rules find nothing (extra rules and density deck not run); LVS passes (`drc`, `lvs`) | as the base |
+| DRC, LVS | clean | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`). The kit's rule tables, its extra rules (stopped at 100 minutes) and its density deck, run on R22's GDS, find off-grid pin shapes, fill spacing at the fill regions' seam and 6 Via1 enclosures, and density only where the deck counts the notch (open items) | as the base |
 | Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M2Fil.h 30.37% in the window over the survivor banks (own check) | every rule met |
 | Static IR drop | under 3% per rail | 0.656% (7.87 mV) fed at the 246 VDD and 253 VSS strap crossings (`ir`) | 0.656% |
 | Power on the workload | | 154.33 mW at 140 MHz, typical corner (`power`) | 152.68 mW |
@@ -56,10 +57,10 @@ Slack figures are at sign-off, on extracted parasitics.
 
 ## Open items
 
-- Setup at the slow corner, -1.095 ns on 661 endpoints (R22). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Four flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated) and R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
-- Slew at 59 pins and capacitance at 20 (R22). Path B's SRAM pin registers now sit at their macros' pins, and the long nets moved to their logic side, where an `xnor2_1` drives about 200 um to each write-data register. The design-rule repair after detailed routing reported nothing left on these nets; why it does not see them was not found.
-- R22 was stopped and resumed at three stages after fixes, so no single `make signoff` has run from a clean clone of the release commit. The commits after the first touch no script of synthesis, floorplan or placement.
-- The kit's extra DRC rules and its density deck have not been run on either layout.
+- Setup at the slow corner, -1.095 ns on 661 endpoints (R26, as R22). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Five flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed, and R25 with a changed loop. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
+- Slew at 59 pins and capacitance at 20 (R26, as R22). Path B's SRAM pin registers sit at their macros' pins, and their logic lies on the far side of `u_align_b`'s SRAMs, so the router takes each net round the macro: 1,208 um and 312 fF from the `xnor2_1` that drives `u_mf_b.write_c0[22]`, where the design-rule repair's Steiner estimate crosses the macro in 197 um and 41 fF and so sees no violation. A buffer at each driver that still violates on the extracted wires cleared every slew pin on a copy of R22's routed database but left 2 capacitance pins, 3 antenna nets and setup 44 ps worse (R27); it is not in the flow. The cause to remove is the logic's side of the macro.
+- The kit's own decks, run by its `run_drc.py` on R22's GDS (equal to R26's base): the 37 rule tables ran to the end and found only 1,536 Metal1 pin shapes off the 5 nm grid (offgrid table, at pin shapes of zero size near (714, 579) um, not yet traced to their cell); the extra rules' deck (`sg13g2_maximal.drc`) was stopped by the run's own 100-minute limit before it ended, and had found fill shapes closer than the kit's fill spacing along y = 1,026 um, where the metal fill's two regions of the L meet (Metal2 80, Metal3 22, Metal4 1, TopMetal1 95 edge pairs), and 6 Via1 endcap enclosures (M2.c1) near (10, 5) um. The sign-off's DRC, the kit's main rules, passes. The fill seam wants one spacing held between the two regions; it was found after R26 and is not fixed.
+- The kit's density deck on the same GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch).
 
 ## Layout of the repository
 

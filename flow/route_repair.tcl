@@ -105,6 +105,73 @@ foreach inst [$block getInsts] {
 
 saloum_rr_stamp "repair_design"
 repair_design -verbose {*}$footprint
+
+# Buffer every driver that still violates on the extracted parasitics
+# repair_design places its repeaters on a Steiner tree of the net's pins, which
+# crosses the SRAMs that the router must go round, so it finds these nets short
+# and leaves them. In R22 the xnor2_1 driving u_mf_b.write_c0[22] saw 312 fF
+# and 3.98 ns on its 1208 um route round an alignment SRAM, where the Steiner
+# tree gave 41 fF over 197 um. A buf_4 at the driver takes the whole route
+# within its own limits (1.2 pF).
+proc saloum_rr_violating_drivers { } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if { ![string match "*VIOLATED*" $line] } {
+            continue
+        }
+        if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+            error "route_repair.tcl: cannot read the check line '$line'"
+        }
+        set pin [sta::find_pin $name]
+        if { $pin eq "NULL" } {
+            saloum_rr_stamp "skipped $name: not a cell pin"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver {}
+        foreach other [get_pins -of_objects $net] {
+            if { [get_property $other direction] eq "output" } {
+                lappend driver $other
+            }
+        }
+        if { [llength $driver] != 1 } {
+            saloum_rr_stamp "skipped $name: its net has [llength $driver] cell drivers"
+            continue
+        }
+        dict set drivers [get_full_name $driver] $driver
+    }
+    return $drivers
+}
+
+set route_buffer_cell sg13g2_buf_4
+set route_buffers {}
+dict for {name driver} [saloum_rr_violating_drivers] {
+    set iterm [sta::sta_to_db_pin $driver]
+    set db_net [$iterm getNet]
+    if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
+        saloum_rr_stamp "skipped $name: [$db_net getSigType] net, or dont_touch"
+        continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $route_buffer_cell \
+        -location [list $x $y] -buffer_name route_repair_buffer]
+    lappend route_buffers [get_full_name $buffer]
+    saloum_rr_stamp "[get_full_name $buffer] at $name ($x $y)"
+}
+saloum_rr_stamp "[llength $route_buffers] $route_buffer_cell at drivers that violate on the extracted parasitics"
+
+# Keep the new buffers through the timing repair
+# The buffered nets now have placement estimates, on which repair_timing would
+# find the buffers needless and remove them.
+if { [llength $route_buffers] > 0 } {
+    set_dont_touch [get_cells $route_buffers]
+}
+
 saloum_rr_stamp "repair_timing -setup"
 repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) \
     -repair_tns $::env(SALOUM_ROUTE_REPAIR_TNS) {*}$footprint -verbose
@@ -114,6 +181,9 @@ if { [saloum_remove_rebuffer_chains] } {
 }
 saloum_rr_stamp "repair_timing -hold"
 repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose
+if { [llength $route_buffers] > 0 } {
+    unset_dont_touch [get_cells $route_buffers]
+}
 saloum_rr_report "repaired, changed nets estimated"
 
 # Legalize the new and resized cells around the others
@@ -223,3 +293,12 @@ write_db $rr_dir/5_2_route_repair.odb
 estimate_parasitics -placement
 saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
 saloum_rr_report "repaired and routed"
+
+# Report setup and hold through the buffers at the drivers
+if { [llength $route_buffers] > 0 } {
+    set outputs [get_pins -of_objects [get_cells $route_buffers] -filter "direction == output"]
+    report_checks -through $outputs -path_delay max -format end \
+        -group_path_count 200 -endpoint_path_count 1 -digits 3
+    report_checks -through $outputs -path_delay min -format end \
+        -group_path_count 200 -endpoint_path_count 1 -digits 3
+}

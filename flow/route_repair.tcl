@@ -187,11 +187,14 @@ if { [llength $route_buffers] > 0 } {
 saloum_rr_report "repaired, changed nets estimated"
 
 # Legalize the new and resized cells around the others
-# A resized cell keeps its lock and may now overlap a neighbour, so every
-# changed cell is freed before legalization.
+# A resized cell keeps its lock and may now overlap a neighbour, so it is freed
+# before legalization. A cell whose connections alone changed stays locked: a
+# buffer at a driver's output sits on the driver, and legalization moved the
+# driver instead, by up to 76 um on a copy of R22's routed database.
 set after [saloum_rr_signatures]
 dict for {name signature} $after {
-    if { [dict exists $before $name] && [dict get $before $name] eq $signature } {
+    if { [dict exists $before $name]
+         && [lindex [dict get $before $name] 0] eq [lindex $signature 0] } {
         continue
     }
     set inst [$block findInst $name]

@@ -281,11 +281,24 @@ proc saloum_rr_detailed_route { drt_args } {
 }
 
 saloum_rr_detailed_route $drt_args
-if { [check_antennas] } {
-    repair_antennas
+
+# Repair antennas until none is left
+# Each round's diodes move the routes of the nets beside them, which can break
+# the rule again elsewhere. The router's first passes rerun in every round
+# (about 20 minutes here), so the rounds are bounded.
+set antenna_rounds 4
+for {set round 1} {1} {incr round} {
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log]
+    saloum_rr_stamp "antenna check $round: $violations nets violate"
+    if { $violations == 0 } {
+        break
+    }
+    if { $round > $antenna_rounds } {
+        error "route_repair.tcl: $violations antenna violations left after $antenna_rounds rounds of repair"
+    }
+    repair_antennas -iterations 5 -ratio_margin 20
     saloum_rr_detailed_route $drt_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log
 if { ![design_is_routed] } {
     error "route_repair.tcl: the design has unrouted nets after the repair"
 }

@@ -320,7 +320,7 @@ for {set round 1} {1} {incr round} {
     if { $round > $antenna_rounds } {
         error "route_repair.tcl: $violations antenna violations left after $antenna_rounds rounds of repair"
     }
-    repair_antennas -iterations 5 -ratio_margin 20
+    repair_antennas -ratio_margin 20
     saloum_rr_detailed_route $drt_args
 }
 if { ![design_is_routed] } {

@@ -38,40 +38,6 @@ proc saloum_rr_report { label } {
     report_check_types -max_slew -max_capacitance -violators -max_count 20
 }
 
-# Drivers of the nets that violate max slew or max capacitance
-proc saloum_rr_violating_drivers { } {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators -max_count 100000
-    set text [sta::redirect_string_end]
-    set drivers [dict create]
-    foreach line [split $text "\n"] {
-        if { ![string match "*VIOLATED*" $line] } {
-            continue
-        }
-        if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
-            error "route_repair.tcl: cannot read the check line '$line'"
-        }
-        set pin [sta::find_pin $name]
-        if { $pin eq "NULL" } {
-            saloum_rr_stamp "skipped $name: not a cell pin"
-            continue
-        }
-        set net [get_nets -of_objects $pin]
-        set driver {}
-        foreach other [get_pins -of_objects $net] {
-            if { [get_property $other direction] eq "output" } {
-                lappend driver $other
-            }
-        }
-        if { [llength $driver] != 1 } {
-            saloum_rr_stamp "skipped $name: its net has [llength $driver] cell drivers"
-            continue
-        }
-        dict set drivers [get_full_name $driver] $driver
-    }
-    return $drivers
-}
-
 # Signature of every instance: master, origin, orientation and connections
 proc saloum_rr_signatures { } {
     set signatures [dict create]
@@ -122,22 +88,6 @@ write_db $rr_dir/5_2_route_repair_start.odb
 saloum_rr_extract $rr_dir/5_2_route_repair_start.odb $rr_dir/5_2_route_repair_before.spef
 saloum_rr_report "routed, before repair"
 
-# Find the drivers that would violate with more capacitance
-# Routes change round the new cells, and a net near its limit can end over
-# it. On a copy of R22's routed database the flop driving
-# u_align_b.capture_c0_q[26] went from 0.241 to 0.272 pF (nominal) and ended
-# over its 0.30 pF limit at the slow corner. These drivers get a buffer too.
-set route_margin_scale 1.15
-set corner_scale $::saloum_corner_scale
-dict for {corner scale} $corner_scale {
-    dict set ::saloum_corner_scale $corner [expr {$scale * $route_margin_scale}]
-}
-saloum_corner_spef $rr_dir/5_2_route_repair_before.spef
-set near_drivers [dict keys [saloum_rr_violating_drivers]]
-set ::saloum_corner_scale $corner_scale
-saloum_corner_spef $rr_dir/5_2_route_repair_before.spef
-saloum_rr_stamp "[llength $near_drivers] drivers violate with [expr {round(($route_margin_scale - 1) * 100)}]% more capacitance"
-
 set before [saloum_rr_signatures]
 source $::env(SALOUM_FLOW)/route_layers.tcl
 global_route -start_incremental
@@ -163,16 +113,42 @@ repair_design -verbose {*}$footprint
 # and 3.98 ns on its 1208 um route round an alignment SRAM, where the Steiner
 # tree gave 41 fF over 197 um. A buf_4 at the driver takes the whole route
 # within its own limits (1.2 pF).
-set route_buffer_cell sg13g2_buf_4
-set route_drivers [saloum_rr_violating_drivers]
-foreach name $near_drivers {
-    set pin [get_pins -quiet $name]
-    if { [llength $pin] == 1 && ![dict exists $route_drivers $name] } {
-        dict set route_drivers $name $pin
+proc saloum_rr_violating_drivers { } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if { ![string match "*VIOLATED*" $line] } {
+            continue
+        }
+        if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+            error "route_repair.tcl: cannot read the check line '$line'"
+        }
+        set pin [sta::find_pin $name]
+        if { $pin eq "NULL" } {
+            saloum_rr_stamp "skipped $name: not a cell pin"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver {}
+        foreach other [get_pins -of_objects $net] {
+            if { [get_property $other direction] eq "output" } {
+                lappend driver $other
+            }
+        }
+        if { [llength $driver] != 1 } {
+            saloum_rr_stamp "skipped $name: its net has [llength $driver] cell drivers"
+            continue
+        }
+        dict set drivers [get_full_name $driver] $driver
     }
+    return $drivers
 }
+
+set route_buffer_cell sg13g2_buf_4
 set route_buffers {}
-dict for {name driver} $route_drivers {
+dict for {name driver} [saloum_rr_violating_drivers] {
     set iterm [sta::sta_to_db_pin $driver]
     set db_net [$iterm getNet]
     if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
@@ -187,7 +163,7 @@ dict for {name driver} $route_drivers {
     lappend route_buffers [get_full_name $buffer]
     saloum_rr_stamp "[get_full_name $buffer] at $name ($x $y)"
 }
-saloum_rr_stamp "[llength $route_buffers] $route_buffer_cell at drivers that violate on the extracted parasitics, or would with [expr {round(($route_margin_scale - 1) * 100)}]% more capacitance"
+saloum_rr_stamp "[llength $route_buffers] $route_buffer_cell at drivers that violate on the extracted parasitics"
 
 # Keep the new buffers through the timing repair
 # The buffered nets now have placement estimates, on which repair_timing would

@@ -254,10 +254,10 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
    * - R27
      - routed repair stage on a copy of R22's routed database, buffers at violating drivers
      - 86d1456
-     - routed repair and its incremental route
-     - -1.139
-     - -175.5
-     - +0.059
+     - routed repair and its incremental route (first and second try)
+     - -1.139; -1.086
+     - -175.5; -181.1
+     - +0.059; +0.059
      - not read
-     - 3 antenna nets
-     - not read
+     - 3 antenna nets; 0
+     - not read; 1,569,017 (cells and macros)

@@ -3,7 +3,7 @@ R27 Buffers at drivers that violate on the extracted wires
 
 R22 and R26 leave 59 pins over slew and 20 over capacitance at path B's SRAM pin registers, and the repair on the routed database reports nothing left on them.
 R27 found why, and tried a repair on copies of R22's routed database (``5_2_route.odb`` and ``5_1_grt.sdc``, which R26 reproduced), running the flow's routed repair stage (``do-5_3_fillcell``) at four threads.
-The scripts are on branch ``electrical``, not in the flow that builds the release.
+The repair is in ``flow/route_repair.tcl`` from commit 941bc2f on; release 1.1 (R26) was built before it.
 
 Cause
 -----
@@ -26,12 +26,12 @@ The drivers lie on the far side of ``u_align_b``'s SRAMs from the registers held
 Attempt
 -------
 
-After ``repair_design``, every driver whose net still violates max slew or max capacitance on the extracted parasitics gets an ``sg13g2_buf_4`` at its output pin, held through the timing repair (commit 324d0e9 on branch ``electrical``).
+After ``repair_design``, every driver whose net still violates max slew or max capacitance on the extracted parasitics gets an ``sg13g2_buf_4`` at its output pin, held through the timing repair (commit c501c38).
 Figures from the stage's own extraction after its incremental route:
 
 .. code-block:: text
 
-                              R22            R27, first try (324d0e9)
+                              R22            first try (c501c38)
    buffers at drivers         -              46
    slew, pins over            59             0
    capacitance, pins over     20             2 (capture_c0_q[26] 0.31 pF, capture_c1_q[26] 0.30 pF)
@@ -42,3 +42,31 @@ Figures from the stage's own extraction after its incremental route:
 
 Paths through the new buffers met setup by at least +0.396 ns and hold by +0.168 ns; the worst setup path does not pass through them.
 The legalization freed the drivers whose nets changed, and 9 of them moved by up to 76 um.
+
+Second try
+----------
+
+Three changes followed (commits 9d69456, bfca436, 58ef3c4, with 6f5adae returned by 941bc2f):
+
+- the legalization frees only new and resized cells, so drivers whose nets changed keep their places;
+- after each detailed route the stage checks antennas and, while any net violates, repairs them and routes again, up to four rounds, then stops with an error;
+- ``repair_antennas`` runs one iteration on detailed routes, as its warning GRT-0121 asks.
+
+A margin of 15% more capacitance in the driver check was tried and returned: it doubled the buffers (89) and the first route then left 49 antenna nets, and that run was not finished.
+The stage of commit 941bc2f on a fresh copy of R22's routed database, four threads, 82.5 minutes:
+
+.. code-block:: text
+
+                              R22            second try (941bc2f)
+   buffers at drivers         -              46 sg13g2_buf_4
+   slew, pins over            59             2 (u_surv.g_bank[1] and [4] A_DIN[8], 0.60 ns
+                                             against the SRAM pin's 0.60 ns)
+   capacitance, pins over     20             0
+   setup WNS, TNS             -1.095, -186.3 -1.086, -181.1 ns
+   hold WNS                   +0.048         +0.059 ns
+   antenna nets               0              16, 1, 0 after the three routes
+   instances changed          337            410, and 1,083 nets routed again
+
+Paths through the new buffers met setup by at least +0.297 ns and hold by +0.189 ns.
+These figures are the stage's own, on its extraction after the last route (which predicted the sign-off to the picosecond in R22 and R26); the fill, the sign-off and the respin have not been run on this database.
+The two slew pins are new, at the survivor SRAMs' own input limit, and were not traced.

@@ -58,7 +58,7 @@ Slack figures are at sign-off, on extracted parasitics.
 ## Open items
 
 - Setup at the slow corner, -1.095 ns on 661 endpoints (R26, as R22). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Five flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed, and R25 with a changed loop. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
-- Slew at 59 pins and capacitance at 20 (R26, as R22). Path B's SRAM pin registers sit at their macros' pins, and their logic lies on the far side of `u_align_b`'s SRAMs, so the router takes each net round the macro: 1,208 um and 312 fF from the `xnor2_1` that drives `u_mf_b.write_c0[22]`, where the design-rule repair's Steiner estimate crosses the macro in 197 um and 41 fF and so sees no violation. A buffer at each driver that still violates on the extracted wires cleared every slew pin on a copy of R22's routed database but left 2 capacitance pins, 3 antenna nets and setup 44 ps worse (R27); it is not in the flow. The cause to remove is the logic's side of the macro.
+- Slew at 59 pins and capacitance at 20 (R26, as R22). Path B's SRAM pin registers sit at their macros' pins, and their logic lies on the far side of `u_align_b`'s SRAMs, so the router takes each net round the macro: 1,208 um and 312 fF from the `xnor2_1` that drives `u_mf_b.write_c0[22]`, where the design-rule repair's Steiner estimate crosses the macro in 197 um and 41 fF and so sees no violation. From commit 941bc2f the routed repair puts a buffer at each driver that still violates on the extracted wires and repeats antenna repair until none is left; on a copy of R22's routed database it left 2 slew pins at 0.60 ns against an SRAM input's 0.60 ns, no capacitance pin and no antenna net, with setup -1.086 ns (R27, the stage's own extraction). Release 1.1 was built before it, and no sign-off has run on a database that it repaired. The cause to remove is still the logic's side of the macro.
 - The kit's own decks, run by its `run_drc.py` on R22's GDS (equal to R26's base): the 37 rule tables ran to the end and found only 1,536 Metal1 pin shapes off the 5 nm grid (offgrid table, at pin shapes of zero size near (714, 579) um, not yet traced to their cell); the extra rules' deck (`sg13g2_maximal.drc`) was stopped by the run's own 100-minute limit before it ended, and had found fill shapes closer than the kit's fill spacing along y = 1,026 um, where the metal fill's two regions of the L meet (Metal2 80, Metal3 22, Metal4 1, TopMetal1 95 edge pairs), and 6 Via1 endcap enclosures (M2.c1) near (10, 5) um. The sign-off's DRC, the kit's main rules, passes. The fill seam wants one spacing held between the two regions; it was found after R26 and is not fixed.
 - The kit's density deck on the same GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch).
 

@@ -1,7 +1,7 @@
 R26 One clean build of both revisions
 =====================================
 
-R26 is the first ``make signoff`` that ran in one piece from a fresh clone, with an empty ``build/``, through the base, its sign-off and own checks, the second stepping's respin of the new base, and the respin's sign-off and checks.
+R26 is the first ``make signoff`` that ran in one piece from a fresh clone, with an empty ``build/``, through the base, its sign-off and own checks, and on into the second stepping's respin of the new base.
 It ran ``make signoff THREADS=8 RECORD=1`` on commit 7ee19d4, whose files equal those of 083129f: R22's flow, checks and RTL, and the respin's antenna repair (R19).
 Nothing was stopped, resumed or changed by hand.
 
@@ -62,3 +62,5 @@ Second stepping
 ---------------
 
 ``make respin-synth respin`` then rebuilt the respin from this base with the antenna repair: 23 spare cells for the rounding and 15 for the sticky bit before the antenna loads, every one of the 191,156 instances keeping its master, origin and orientation, the sticky bit's spare flop on chain 1 (683 flops) and write data bit 0's on chain 7 (43 flops).
+
+The respin's routing, its sign-off and its checks were still running when this record was written; their figures are not in it.

@@ -62,5 +62,21 @@ Second stepping
 ---------------
 
 ``make respin-synth respin`` then rebuilt the respin from this base with the antenna repair: 23 spare cells for the rounding and 15 for the sticky bit before the antenna loads, every one of the 191,156 instances keeping its master, origin and orientation, the sticky bit's spare flop on chain 1 (683 flops) and write data bit 0's on chain 7 (43 flops).
+The detailed route of the touched nets ended with 0 violations and 6 antenna nets, which the stage repaired with spare NAND2 inputs; the second route ended with 0 violations and no antenna net, and the rounding then used 27 spare cells and the sticky bit 19, as in R19.
 
-The respin's routing, its sign-off and its checks were still running when this record was written; their figures are not in it.
+``signoff run signoff/saloum_det_respin.toml --record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN saloum_det_respin (not signed off): 28 passed; open: slack, electrical;
+   not applicable: rebuilt, levels, faults, record
+
+   frozen             passed, with the one listed exception (write data bit 0's flop)
+   antenna            passed
+   setup/func/slow    -1.0951 ns, 664 of 10,031 endpoints, 187.4 ns in all (R19: -1.0951)
+   slew (slow)        59 pins over, worst 3.978 ns at u_mf_b.write_c0[22]/D, as the base
+   capacitance        19 pins over at slow, worst 362.1 fF at u_align_b.capture_c0_q[28]/Q;
+                      1 at typical, 324.2 fF
+
+``record`` changed two of the respin's figures in ``runs/signoff.csv``: setup -1.09579 (R24) to -1.09514 ns, wire 3,027,460 to 3,027,550 um.
+The respin's own checks (base-layer XOR, scan shift, spare and chain checks) were still running when this record was written; their results are not in it.

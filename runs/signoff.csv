@@ -25,7 +25,7 @@ saloum_det_respin,hold_slack_ns,0.048171
 saloum_det_respin,max_delays_ns,7
 saloum_det_respin,period_ns,7.1428
 saloum_det_respin,power_mw,152.678
-saloum_det_respin,setup_slack_ns,-1.09579
+saloum_det_respin,setup_slack_ns,-1.09514
 saloum_det_respin,synth_cells,102075
 saloum_det_respin,timed_endpoints,20136
-saloum_det_respin,wire_length_um,3.02746e+06
+saloum_det_respin,wire_length_um,3.02755e+06

@@ -79,4 +79,5 @@ The detailed route of the touched nets ended with 0 violations and 6 antenna net
                       1 at typical, 324.2 fF
 
 ``record`` changed two of the respin's figures in ``runs/signoff.csv``: setup -1.09579 (R24) to -1.09514 ns, wire 3,027,460 to 3,027,550 um.
-The respin's own checks (base-layer XOR, scan shift, spare and chain checks) were still running when this record was written; their results are not in it.
+``make respin-checks`` then passed in full: the base-layer XOR found every base layer identical (7 layers, 101 s), the scan shift passed on every chain with chain 1 at 683 flops and chain 7 at 43, the four-state reset simulation, the clock tree check, the spare and chain check (46 spare cells in use, 8 of them NAND2 antenna loads) and the layer density passed.
+``make signoff`` ended there, having run every step of both revisions; its status is a failure because both sign-offs are open.

@@ -13,8 +13,23 @@ proc saloum_metal_fill {} {
     exec python3 [file join $::env(SALOUM_FLOW) .. scripts fill_config.py] $rules
     lassign [lshape_outline die] x0 y0 x1 y1 notch_x notch_y
     set_propagated_clock [all_clocks]
+
+    # Keep the two rectangles' fill apart by the widest fill spacing
+    # Each density_fill call keeps its spacing only among its own shapes, so
+    # with the rectangles abutting at the notch's height, shapes of the two
+    # met at y = 1026 um and broke the kit's fill spacing rules (M2Fil.b,
+    # M3Fil.b, M4Fil.b, TM1Fil.b) along the seam.
+    set gap [exec python3 -c {
+import json, sys
+layers = json.load(open(sys.argv[1]))["layers"].values()
+print(max(layer["non-opc"]["space_to_fill"] for layer in layers))
+} $rules]
+    if {![string is double -strict $gap] || $gap <= 0} {
+        error "metal_fill.tcl: cannot read the fill spacing from $rules ($gap)"
+    }
     density_fill -rules $rules -area [list $x0 $y0 $x1 $notch_y]
-    density_fill -rules $rules -area [list $x0 $notch_y $notch_x $y1]
+    density_fill -rules $rules -area [list $x0 [expr {$notch_y + $gap}] $notch_x $y1]
+    puts "density_fill: the upper rectangle starts [format %.2f $gap] um above the notch's height"
 
     # Clear the fill from the block pins
     set block [ord::get_db_block]

@@ -129,7 +129,13 @@ export PRE_DETAIL_PLACE_TCL = $(SALOUM_FLOW)/spares.tcl
 
 # Keep every buffer's fanout within the kit's limit of 8
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Space the trunk's repeaters 200 um apart
+# The compare-select loop's launch and capture registers part at the tree's
+# root, so the 5% derates act on their whole insertion delay less the root's.
+# With repeaters every 100 um the loop's registers sat 2.57 to 2.70 ns down the
+# tree (20 buffers); at 200 um they sit 1.97 to 2.14 ns down (13 buffers), and
+# the repair at global route ended at -0.872 ns against -1.001 ns (R28).
+export CTS_BUF_DISTANCE = 200
 
 # Repair after the tree in the hook, once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

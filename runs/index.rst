@@ -1,6 +1,6 @@
 Saloum-DET runs
 ===============
-Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, and R27 the routed repair stage alone on copies of R22's routed database.
+Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, R27 the routed repair stage alone on copies of R22's routed database, and R28 the tree and global-route stages alone on a copy of R29's placed database.
 R07 ran the flow of commit ca11fe3 on the frozen RTL of commit 86d1456.
 R22 ran the flow of commits 43aecf9 to a87776d, resumed at the stage that each fix changed, as its record lists.
 R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f.
@@ -261,3 +261,23 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - not read
      - 3 antenna nets; 0
      - not read; 1,569,017 (cells and macros)
+   * - R28
+     - base, clock-tree repeaters 200 um apart (variant ``bd200``), on R29's placed database
+     - 20126c7
+     - global route
+     - -0.872 (estimate)
+     - -494.8 (estimate)
+     - -0.065 (estimate, before the routed repair)
+     - not read
+     - not run
+     - not read
+   * - R29
+     - base and its respin, one ``make signoff``, fill change
+     - 4299a44
+     - routed repair (machine stopped)
+     - -1.001 (global route, estimate)
+     - -548.6 (estimate)
+     - -0.053 (estimate, before the routed repair)
+     - not read
+     - not run
+     - not read

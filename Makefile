@@ -184,6 +184,22 @@ XOR_THREADS ?= 2
 gds-xor:
 	XOR_A=$(XOR_A) XOR_B=$(XOR_B) THREADS=$(XOR_THREADS) $(PYTHON_EXE) scripts/gds_xor.py
 
+# The kit's full DRC deck, extra rules included, on windows of the final GDS
+# The whole block takes hours under the extra rules, so the windows are where
+# earlier runs of the deck found markers: the seam of the metal fill's two
+# rectangles at the notch's height, the block's lower left corner and the
+# Metal1 pin shapes off the grid.
+KIT_DRC_WINDOWS ?= seam:0,1000,2000,1052 corner:0,0,80,80 pins:680,545,750,615
+KIT_DRC_WORK ?= build/kit_drc/$(FLOW_VARIANT)
+.PHONY: kit-drc-windows check-kit-drc-selftest
+kit-drc-windows:
+	KIT_DRC_GDS=$(FINAL_GDS) KIT_DRC_TOP=saloum_det KIT_DRC_WORK=$(KIT_DRC_WORK) \
+	    KIT_DRC_WINDOWS="$(KIT_DRC_WINDOWS)" KIT_DRC_THREADS=$(THREADS) $(PYTHON_EXE) scripts/kit_drc_windows.py
+
+# Require the windowed deck to fail on two close Metal2 wires and pass when spaced
+check-kit-drc-selftest:
+	KIT_DRC_WORK=build/kit_drc/selftest KIT_DRC_THREADS=2 $(PYTHON_EXE) scripts/kit_drc_windows.py --selftest
+
 # Require the XOR to pass a layout against itself and to fail on bad copies
 # Each case is (name, second layout, exit status, line that the log must hold).
 XOR_SELFTEST_GDS ?= $(FINAL_GDS)

@@ -281,3 +281,13 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - not read
      - not run
      - not read
+   * - R30
+     - base and its respin, one ``make signoff``
+     - 20126c7
+     - filled GDS, whole sign-off and own checks
+     - -0.696
+     - -122.6
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 1,006,116 (cells)

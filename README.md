@@ -11,6 +11,8 @@ Test command: `make -j2 ci`
 
 ## Releases
 
+Latest full build: R30, `make signoff THREADS=8 RECORD=1` on a fresh clone of commit 20126c7 (record `runs/r30_release_build.rst`, `runs/signoff.csv`). Both revisions read SIGNOFF OPEN, open on setup and electrical only: setup -0.696 ns on 577 endpoints at slow (the compare-select loop), 2 pins over slew and 2 over capacitance at slow; every other check and every own check passes. Neither revision is signed off. The targets table below still gives R26's figures where R30 did not replace them; R30's are in its record. The layout picture is R30's. `make kit-drc-windows` (commit 35e7ad9) gave a false PASS on R30's GDS, because it compares marker coordinates in the frame of subcells with the window's; it is faulty and the fill seam is not yet checked.
+
 Release 1.1 is commit 7ee19d4 (its files equal those of 083129f). R26 built it with one `make signoff` on a fresh clone, with nothing stopped or changed by hand: the base from synthesis to the filled GDS, its sign-off and own checks, then the second stepping as a metal-only respin of that base. The respin's sign-off reads SIGNOFF OPEN with 28 checks passed, antenna and frozen among them, and only the base's setup, slew and capacitance open; setup -1.0951 ns on 664 endpoints, as R19's. Its own checks all pass, the base-layer XOR finding every base layer identical. The second stepping's column keeps R19's figures, which R26's respin matched wherever both were read.
 The commits after it add a bench case that catches one more mutant and, from 941bc2f, buffers in the routed repair (R27), so `make signoff` on the head builds a base that differs from R26's and has not been run in full.
 Release 1.0 was commit 963f787, with R22's base, built in four pieces, and R24's respin, which had six nets over the antenna ratio; the respin's antenna repair (R19) came after it.

@@ -3,8 +3,10 @@
 # Sourced ahead of filler placement, on the detailed route's database. It
 # extracts the routed wires as the sign-off does, repairs design rules, setup
 # and hold on those parasitics, legalizes only the cells that the repair added
-# or resized, routes the nets that changed again, and extracts once more to
-# report what it left.
+# or resized, routes the nets that changed again, and extracts once more. It
+# then buffers the drivers that this extraction finds over their slew or
+# capacitance limits, in at most two rounds, each routed and extracted again,
+# and reports what is left.
 #
 # Each corner reads the extraction with the sign-off's capacitance scale
 # (corner_rc.tcl). Nets that the repair changes get placement estimates, at the
@@ -147,23 +149,31 @@ proc saloum_rr_violating_drivers { } {
 }
 
 set route_buffer_cell sg13g2_buf_4
-set route_buffers {}
-dict for {name driver} [saloum_rr_violating_drivers] {
-    set iterm [sta::sta_to_db_pin $driver]
-    set db_net [$iterm getNet]
-    if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
-        saloum_rr_stamp "skipped $name: [$db_net getSigType] net, or dont_touch"
-        continue
+
+# Insert a buffer at each driver that violates, and return the buffers' names
+proc saloum_rr_buffer_drivers { buffer_cell buffer_name } {
+    set block [ord::get_db_block]
+    set buffers {}
+    dict for {name driver} [saloum_rr_violating_drivers] {
+        set iterm [sta::sta_to_db_pin $driver]
+        set db_net [$iterm getNet]
+        if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
+            saloum_rr_stamp "skipped $name: [$db_net getSigType] net, or dont_touch"
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $buffer_cell \
+            -location [list $x $y] -buffer_name $buffer_name]
+        lappend buffers [get_full_name $buffer]
+        saloum_rr_stamp "[get_full_name $buffer] at $name ($x $y)"
     }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $route_buffer_cell \
-        -location [list $x $y] -buffer_name route_repair_buffer]
-    lappend route_buffers [get_full_name $buffer]
-    saloum_rr_stamp "[get_full_name $buffer] at $name ($x $y)"
+    saloum_rr_stamp "[llength $buffers] $buffer_cell at drivers that violate on the extracted parasitics"
+    return $buffers
 }
-saloum_rr_stamp "[llength $route_buffers] $route_buffer_cell at drivers that violate on the extracted parasitics"
+
+set route_buffers [saloum_rr_buffer_drivers $route_buffer_cell route_repair_buffer]
 
 # Keep the new buffers through the timing repair
 # The buffered nets now have placement estimates, on which repair_timing would
@@ -191,64 +201,68 @@ saloum_rr_report "repaired, changed nets estimated"
 # before legalization. A cell whose connections alone changed stays locked: a
 # buffer at a driver's output sits on the driver, and legalization moved the
 # driver instead, by up to 76 um on a copy of R22's routed database.
-set after [saloum_rr_signatures]
-dict for {name signature} $after {
-    if { [dict exists $before $name]
-         && [lindex [dict get $before $name] 0] eq [lindex $signature 0] } {
-        continue
+proc saloum_rr_legalize { before } {
+    set block [ord::get_db_block]
+    set after [saloum_rr_signatures]
+    dict for {name signature} $after {
+        if { [dict exists $before $name]
+             && [lindex [dict get $before $name] 0] eq [lindex $signature 0] } {
+            continue
+        }
+        set inst [$block findInst $name]
+        if { [$inst getPlacementStatus] eq "LOCKED" } {
+            $inst setPlacementStatus PLACED
+        }
     }
-    set inst [$block findInst $name]
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-        $inst setPlacementStatus PLACED
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "LOCKED" } {
+            $inst setPlacementStatus PLACED
+        }
     }
+    global_connect
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-        $inst setPlacementStatus PLACED
-    }
-}
-global_connect
 
-# Route again every net that a changed instance touches
-set after [saloum_rr_signatures]
-set changed_nets [dict create]
-set changed_insts 0
-dict for {name signature} $after {
-    if { [dict exists $before $name] && [dict get $before $name] eq $signature } {
-        continue
-    }
-    incr changed_insts
-    foreach {pin net} [lindex $signature 3] {
-        dict set changed_nets $net 1
-    }
-}
-dict for {name signature} $before {
-    if { ![dict exists $after $name] } {
+# Remove the wires of every net that a changed instance touches
+proc saloum_rr_unroute_changed { before } {
+    set block [ord::get_db_block]
+    set after [saloum_rr_signatures]
+    set changed_nets [dict create]
+    set changed_insts 0
+    dict for {name signature} $after {
+        if { [dict exists $before $name] && [dict get $before $name] eq $signature } {
+            continue
+        }
         incr changed_insts
         foreach {pin net} [lindex $signature 3] {
             dict set changed_nets $net 1
         }
     }
-}
-set rerouted 0
-foreach name [dict keys $changed_nets] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-        continue
+    dict for {name signature} $before {
+        if { ![dict exists $after $name] } {
+            incr changed_insts
+            foreach {pin net} [lindex $signature 3] {
+                dict set changed_nets $net 1
+            }
+        }
     }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
+    set rerouted 0
+    foreach name [dict keys $changed_nets] {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } {
+            continue
+        }
+        set wire [$net getWire]
+        if { $wire ne "NULL" } {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
-    incr rerouted
+    saloum_rr_stamp "$changed_insts instances changed, $rerouted nets to route again"
 }
-saloum_rr_stamp "$changed_insts instances changed, $rerouted nets to route again"
 
-global_route -end_incremental
-saloum_rr_stamp "detailed route of the changed nets"
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1]
 if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
     lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -280,28 +294,35 @@ proc saloum_rr_detailed_route { drt_args } {
     }
 }
 
-saloum_rr_detailed_route $drt_args
-
-# Repair antennas until none is left
+# Route the changed nets, then repair antennas until none is left
 # Each round's diodes move the routes of the nets beside them, which can break
 # the rule again elsewhere. The router's first passes rerun in every round
 # (about 20 minutes here), so the rounds are bounded.
-set antenna_rounds 4
-for {set round 1} {1} {incr round} {
-    set violations [check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log]
-    saloum_rr_stamp "antenna check $round: $violations nets violate"
-    if { $violations == 0 } {
-        break
-    }
-    if { $round > $antenna_rounds } {
-        error "route_repair.tcl: $violations antenna violations left after $antenna_rounds rounds of repair"
-    }
-    repair_antennas -ratio_margin 20
+proc saloum_rr_route { drt_args } {
+    global_route -end_incremental
+    saloum_rr_stamp "detailed route of the changed nets"
     saloum_rr_detailed_route $drt_args
+    set antenna_rounds 4
+    for {set round 1} {1} {incr round} {
+        set violations [check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log]
+        saloum_rr_stamp "antenna check $round: $violations nets violate"
+        if { $violations == 0 } {
+            break
+        }
+        if { $round > $antenna_rounds } {
+            error "route_repair.tcl: $violations antenna violations left after $antenna_rounds rounds of repair"
+        }
+        repair_antennas -ratio_margin 20
+        saloum_rr_detailed_route $drt_args
+    }
+    if { ![design_is_routed] } {
+        error "route_repair.tcl: the design has unrouted nets after the repair"
+    }
 }
-if { ![design_is_routed] } {
-    error "route_repair.tcl: the design has unrouted nets after the repair"
-}
+
+saloum_rr_legalize $before
+saloum_rr_unroute_changed $before
+saloum_rr_route $drt_args
 
 write_db $rr_dir/5_2_route_repair.odb
 
@@ -309,6 +330,37 @@ write_db $rr_dir/5_2_route_repair.odb
 estimate_parasitics -placement
 saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
 saloum_rr_report "repaired and routed"
+
+# Buffer the drivers that still violate after the incremental route
+# The route of a changed net can run longer than its placement estimate: R30
+# read two pins over slew (wire28113/A at 2.603 ns) and two over capacitance
+# (u_align_b.capture_c0_q[22]/Q at 309.5 fF) on this extraction, none of them
+# on the one before the repair. Each round buffers the drivers that violate,
+# legalizes and routes them as above, and extracts again; the rounds are
+# bounded, and what is left is reported for the sign-off to judge.
+set buffer_rounds 2
+for {set round 1} {$round <= $buffer_rounds} {incr round} {
+    if { [dict size [saloum_rr_violating_drivers]] == 0 } {
+        saloum_rr_stamp "buffer round $round: no driver violates"
+        break
+    }
+    set before [saloum_rr_signatures]
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "PLACED" } {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set round_buffers [saloum_rr_buffer_drivers $route_buffer_cell route_repair_buffer_r$round]
+    lappend route_buffers {*}$round_buffers
+    saloum_rr_legalize $before
+    saloum_rr_unroute_changed $before
+    saloum_rr_route $drt_args
+    write_db $rr_dir/5_2_route_repair.odb
+    estimate_parasitics -placement
+    saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
+    saloum_rr_report "buffer round $round, routed"
+}
 
 # Report setup and hold through the buffers at the drivers
 if { [llength $route_buffers] > 0 } {

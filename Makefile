@@ -196,7 +196,8 @@ kit-drc-windows:
 	KIT_DRC_GDS=$(FINAL_GDS) KIT_DRC_TOP=saloum_det KIT_DRC_WORK=$(KIT_DRC_WORK) \
 	    KIT_DRC_WINDOWS="$(KIT_DRC_WINDOWS)" KIT_DRC_THREADS=$(THREADS) $(PYTHON_EXE) scripts/kit_drc_windows.py
 
-# Require the windowed deck to fail on two close Metal2 wires and pass when spaced
+# Require the windowed deck to fail on two close Metal2 wires, in the top cell
+# and in a subcell, and to pass when they are spaced
 check-kit-drc-selftest:
 	KIT_DRC_WORK=build/kit_drc/selftest KIT_DRC_THREADS=2 $(PYTHON_EXE) scripts/kit_drc_windows.py --selftest
 

@@ -1,9 +1,11 @@
 """Run the kit's full DRC deck on windows of the block's GDS.
 
 The kit's extra rules on the whole block run for hours, so this check cuts
-windows out of the GDS (hierarchy kept, shapes clipped at the window's edge)
-and runs the kit's run_drc.py on each window with every table and the extra
-rules, density excluded.
+windows out of the GDS (shapes clipped at the window's edge, then flattened
+into the clip's own cell) and runs the kit's run_drc.py on each window with
+every table and the extra rules, density excluded. The deck writes a marker in
+the frame of the cell that holds its shapes, so the clip is flattened to put
+every marker in the block's frame; a marker in any other cell fails the check.
 Markers within MARGIN um of a window's edge are counted apart: clipping makes
 narrow shapes and false gaps there, so they are printed and not judged.
 
@@ -19,10 +21,12 @@ Exit status 0 when no window holds a marker away from its edge, 1 otherwise,
 and 1 when a window cannot be clipped, the deck fails to run or writes no
 result database.
 
-With the argument --selftest it writes two small layouts into KIT_DRC_WORK,
-one with two Metal2 wires 0.1 um apart (the kit's M2.b asks 0.21 um) and one
-with them 0.7 um apart, each with a wire cut by the window's edge, and passes
-only when the first fails on M2.b alone and the second passes.
+With the argument --selftest it writes three small layouts into KIT_DRC_WORK:
+two Metal2 wires 0.1 um apart (the kit's M2.b asks 0.21 um) in the top cell,
+the same two wires in a subcell placed 10 um into the window (in the subcell's
+own frame they lie within the edge margin), and the wires 0.7 um apart; each
+has a wire cut by the window's edge. It passes only when both close pairs fail
+on M2.b alone and the spaced pair passes.
 """
 
 import os
@@ -67,6 +71,7 @@ def clip(gds, top, name, window, work):
     box = kdb.DBox(*window).to_itype(layout.dbu)
     clipped = layout.cell(layout.clip(cell.cell_index(), box))
     clipped.name = f"clip_{name}"
+    clipped.flatten(True)
     if clipped.bbox().empty():
         fail(f"window {name} holds no shape")
     options = kdb.SaveLayoutOptions()
@@ -81,13 +86,14 @@ def coordinates(text):
 
 
 def read_markers(report):
-    """Markers of a result database as (rule, text of its value)."""
+    """Markers of a result database as (rule, cell, text of its value)."""
     tree = ET.parse(report)
     markers = []
     for item in tree.getroot().iter("item"):
         rule = (item.findtext("category") or "").strip().strip("'")
+        cell = (item.findtext("cell") or "").strip()
         values = [value.text or "" for value in item.iter("value")]
-        markers.append((rule, " ".join(values)))
+        markers.append((rule, cell, " ".join(values)))
     return markers
 
 
@@ -97,13 +103,18 @@ def selftest():
         fail("KIT_DRC_WORK is not set")
     work.mkdir(parents=True, exist_ok=True)
     outcome = {}
-    for name, gap in (("bad", 0.1), ("good", 0.7)):
+    for name, gap, in_subcell in (("bad", 0.1, False), ("bad_subcell", 0.1, True), ("good", 0.7, False)):
         layout = kdb.Layout()
         layout.dbu = 0.001
         cell = layout.create_cell("selftest")
         metal2 = layout.layer(10, 0)
-        for box in ((10, 10, 30, 10.3), (10, 10.3 + gap, 30, 10.6 + gap), (0, 30, 40, 30.3)):
-            cell.shapes(metal2).insert(kdb.DBox(*box).to_itype(layout.dbu))
+        cell.shapes(metal2).insert(kdb.DBox(0, 30, 40, 30.3).to_itype(layout.dbu))
+        holder, dx = cell, 10
+        if in_subcell:
+            holder, dx = layout.create_cell("pair"), 0
+            cell.insert(kdb.DCellInstArray(holder.cell_index(), kdb.DTrans(kdb.DVector(10, 10))))
+        for box in ((dx, dx, dx + 20, dx + 0.3), (dx, dx + 0.3 + gap, dx + 20, dx + 0.6 + gap)):
+            holder.shapes(metal2).insert(kdb.DBox(*box).to_itype(layout.dbu))
         layout.write(str(work / f"{name}.gds"))
         env = dict(os.environ, KIT_DRC_GDS=str(work / f"{name}.gds"), KIT_DRC_TOP="selftest",
                    KIT_DRC_WORK=str(work / name), KIT_DRC_WINDOWS="w:1,1,39,35")
@@ -111,14 +122,17 @@ def selftest():
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         print(result.stdout, end="")
         outcome[name] = (result.returncode, result.stdout)
-    bad_code, bad_log = outcome["bad"]
+    for name in ("bad", "bad_subcell"):
+        code, log = outcome[name]
+        rules = re.findall(r"^  ([^ :]+): [0-9]+", log, re.M)
+        if code != 1 or rules != ["M2.b"]:
+            fail(f"selftest: the wires 0.1 um apart ({name}) gave exit {code} and rules {rules}, "
+                 "expected 1 and ['M2.b']")
     good_code, good_log = outcome["good"]
-    rules = re.findall(r"^  ([^ :]+): [0-9]+", bad_log, re.M)
-    if bad_code != 1 or rules != ["M2.b"]:
-        fail(f"selftest: the wires 0.1 um apart gave exit {bad_code} and rules {rules}, expected 1 and ['M2.b']")
     if good_code != 0 or "kit_drc_windows: PASS" not in good_log:
         fail(f"selftest: the wires 0.7 um apart gave exit {good_code}, expected 0")
-    print("kit_drc_windows: selftest PASS the close wires fail on M2.b, the spaced ones pass")
+    print("kit_drc_windows: selftest PASS the close wires fail on M2.b in the top cell and in a subcell, "
+          "the spaced ones pass")
 
 
 def main():
@@ -156,11 +170,14 @@ def main():
         x0, y0, x1, y1 = window
         inner, edge = {}, {}
         for report in reports:
-            for rule, value in read_markers(report):
+            for rule, marker_cell, value in read_markers(report):
+                if marker_cell.split(":")[0] != cell:
+                    fail(f"window {name}: a marker of {rule} lies in cell '{marker_cell}', "
+                         f"not in the flattened clip {cell}, so its place is unknown")
                 points = coordinates(value)
                 if not points:
                     fail(f"window {name}: cannot read a marker of {rule}: '{value[:80]}'")
-                # Marker coordinates are in the clip cell's own frame, which is the block's
+                # The clip is flat and keeps the block's origin: these are block coordinates
                 xs = [p[0] for p in points]
                 ys = [p[1] for p in points]
                 near_edge = (min(xs) < x0 + margin or max(xs) > x1 - margin

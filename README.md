@@ -5,65 +5,63 @@ It matches both transmit paths to the two principal Laurent pulses, holds the fi
 It is one flat block, `saloum_det`, in IHP SG13G2 with ten SRAM macros in an L-shaped outline of 2,000 by 1,710 um.
 The second stepping rounds the residual feedback term and adds a sticky overrun bit, as a metal-only change of the base's spare cells.
 
-![Routed layout of R22: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
+![Routed layout of R31: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
 
 Test command: `make -j2 ci`
 
 ## Releases
 
-Latest full build: R30, `make signoff THREADS=8 RECORD=1` on a fresh clone of commit 20126c7 (record `runs/r30_release_build.rst`, `runs/signoff.csv`). Both revisions read SIGNOFF OPEN, open on setup and electrical only: setup -0.696 ns on 577 endpoints at slow (the compare-select loop), 2 pins over slew and 2 over capacitance at slow; every other check and every own check passes. Neither revision is signed off. The targets table below still gives R26's figures where R30 did not replace them; R30's are in its record. The layout picture is R30's. `make kit-drc-windows` (commit 35e7ad9) gave a false PASS on R30's GDS, because it compares marker coordinates in the frame of subcells with the window's; it is faulty and the fill seam is not yet checked.
+Release 1.2 is commit d75559e's design, built in one piece by R31: `make signoff THREADS=8 RECORD=1` on a fresh clone, the base from synthesis to the filled GDS with its sign-off and own checks, then the second stepping as a metal-only respin of that base with its own.
+The sign-off's limits and checks are those of the commit; commit 7e5bf32 changes only `signoff/pending`, removing the slew and capacitance rows that R31 left with nothing under them, and R32 builds that commit the same way.
+Neither revision is signed off. Both are open on one check alone, setup at the slow corner: -0.703 ns on 576 endpoints in the base and -0.704 ns on 578 in the respin, all in the compare-select loop.
+Every other sign-off check passes in both revisions, electrical among them, with no pin over slew, capacitance or fanout at any corner, and every own check passes.
+As run, R31's sign-offs read SIGNOFF FAIL, on `electrical` only, because the pending rows of slew and capacitance were still in the file while nothing failed under them; run again on the same databases with commit 7e5bf32's file, they read SIGNOFF OPEN with 29 and 30 checks passed, slack alone open.
 
-Release 1.1 is commit 7ee19d4 (its files equal those of 083129f). R26 built it with one `make signoff` on a fresh clone, with nothing stopped or changed by hand: the base from synthesis to the filled GDS, its sign-off and own checks, then the second stepping as a metal-only respin of that base. The respin's sign-off reads SIGNOFF OPEN with 28 checks passed, antenna and frozen among them, and only the base's setup, slew and capacitance open; setup -1.0951 ns on 664 endpoints, as R19's. Its own checks all pass, the base-layer XOR finding every base layer identical. The second stepping's column keeps R19's figures, which R26's respin matched wherever both were read.
-The commits after it add a bench case that catches one more mutant and, from 941bc2f, buffers in the routed repair (R27), so `make signoff` on the head builds a base that differs from R26's and has not been run in full.
-Release 1.0 was commit 963f787, with R22's base, built in four pieces, and R24's respin, which had six nets over the antenna ratio; the respin's antenna repair (R19) came after it.
-Neither revision is signed off.
-The base (R26, equal to R22 in every figure) misses setup at the slow corner by 1.095 ns, 646 of its 661 failing endpoints in the compare-select loop, and has 59 pins over slew and 20 over capacitance at path B's SRAM pin registers. Every other sign-off check passes, as do the project's own checks, and each miss stands in `signoff/pending` with its cause.
-The second stepping is a metal-only change of the base's routed database. Its base layers are identical to the base's, its netlist is equivalent to the patched RTL, and it passes the patched bench and every own check. Its sign-off is open on the base's misses alone.
+Release 1.1 was commit 7ee19d4 (R26) and release 1.0 commit 963f787 (R22 and R24); each had the same setup miss, larger (-1.095 ns), and 59 pins over slew and 20 over capacitance at path B's SRAM pin registers.
 The RTL is frozen at commit 86d1456 with the outline (Saloum-DET specification, section RTL freeze), and the design stays at eight states (R14); a carry-save comparison in the loop was built and returned (R25).
 
 ## Targets and results
 
-Figures of the base come from R26, the one-piece build of commit 7ee19d4, where every figure that R22 also printed came out the same; those of the second stepping come from R19, the respin with the antenna repair on R22's routed database (run at six threads on a copy), unless the row names another run.
+Figures come from R31, the one-piece build of commit d75559e (record `runs/r31_release_build.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run.
 Slack figures are at sign-off, on extracted parasitics.
 
 | Target | Specification | Base | Second stepping |
 | --- | --- | --- | --- |
 | Throughput of the sustained workload | at least 139.5 Mb/s | 139.77 Mb/s (`bench`) | 139.77 Mb/s on the patched RTL (`bench`) |
 | Bench runs on RTL and netlists | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and final netlists (`bench`, `gatesim`) | 16 of 16 on the patched RTL, 24 of 24 on its synthesized and final netlists |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% (`mutants`, R26); 90%, 100% once the overrun case keeps three marks live (CI on 34f3ebd); the three survivors cannot show at the ports, as the bench notes explain | 86.7%, 95% on the patched RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% (`mutants`); the three survivors cannot show at the ports, as the bench notes explain | 86.7%, 95% on the patched RTL |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.3% of branches (`coverage`), also in CI | 99.4%, 98.3% on the patched RTL |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass; equivalence against the flow's synthesis of the patched RTL |
-| Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -1.095 ns on 661 endpoints, 646 of them in the compare-select loop | -1.095 ns on 664 endpoints, the base's loop |
-| Setup at typical and fast | slack at least 0 | +1.765 ns, +2.331 ns | +1.762 ns, +2.329 ns |
-| Hold at slow, typical and fast | slack at least 0 | +0.206 ns, +0.116 ns, +0.048 ns | +0.207 ns, +0.116 ns, +0.048 ns |
-| Scan shift timing | 25 MHz on both clocks | setup +1.556 ns in shift at slow; hold as in func | setup +1.541 ns in shift at slow |
-| Uncertainty, port budgets, drivers and loads | 0.21 / 0.05 ns; 2.9, 3.2, 3.6, 10 ns; `sg13g2_buf_2`, 20 fF | `sdc`, `constrained` and `exceptions` pass; port skew 0.344 ns on `clk_core` (at most 0.5) | as the base; port skew 0.446 ns on `clk_core` |
-| Clock slew at typical | at most 150 ps | 45 ps, no pin over (`clocks`) | 45 ps |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 59 pins over slew and 20 over capacitance at slow, 1 over capacitance at typical, at path B's SRAM pin registers; fanout met (`electrical`) | 59 over slew, 19 over capacitance at slow, 1 at typical, the base's pins |
-| Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04) | as the base |
-| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.38% on the routed layout, farthest logic cell 42.0 um from a group (own check) | 46 spare cells in use, 8 of them NAND2 gates whose inputs add gate area to antenna nets; the rest as the base (own check) |
-| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 27 spare cells for the rounding, 19 for the sticky bit, antenna loads included; every instance keeps its master, origin and orientation (`flow/respin.tcl`); `frozen` met, 0 cells added, removed, resized or moved |
+| Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -0.703 ns on 576 endpoints, TNS -121.3 ns, all in the compare-select loop | -0.704 ns on 578 endpoints, TNS -121.6 ns, the base's loop |
+| Setup at typical and fast | slack at least 0 | +1.839 ns, +2.372 ns | +1.837 ns, +2.371 ns |
+| Hold at slow, typical and fast | slack at least 0 | +0.134 ns, +0.108 ns, +0.050 ns | +0.137 ns, +0.112 ns, +0.045 ns |
+| Scan shift timing | 25 MHz on both clocks | setup +1.702 ns in shift at slow; hold as in func | setup +1.701 ns in shift at slow |
+| Uncertainty, port budgets, drivers and loads | 0.21 / 0.05 ns; 2.9, 3.2, 3.6, 10 ns; `sg13g2_buf_2`, 20 fF | `sdc`, `constrained` and `exceptions` pass; port skew 0.374 ns on `clk_core` at slow (at most 0.5) | as the base; port skew 0.375 ns on `clk_core` |
+| Clock slew at typical | at most 150 ps | 43 ps, no pin over (`clocks`) | 43 ps |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.584 ns against 0.595 ns at an SRAM input, worst load 298.8 fF against 300 fF (`electrical`) | as the base |
+| Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04); 46.7% of the core at the end (`placement`) | as the base |
+| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.41% on the routed layout, farthest logic cell 42.0 um from a group (own check) | 38 spare cells in use, 23 for the rounding and 15 for the sticky bit; the rest as the base (own check) |
+| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 23 spare cells for the rounding, 15 for the sticky bit; all 191,676 instances keep their master, origin and orientation, 83 nets touched (`flow/respin.tcl`); `frozen` met, 0 changes |
 | Base layers of the two revisions | identical through Cont | | identical: Activ, GatPoly, NWell, pSD and Cont, drawing and filler (`make respin-xor`) |
 | Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7; every chain shifts on the final netlist (own check) | chain 1 with 683 flops, chain 7 with 43; every chain shifts on the final netlist |
 | Four-state reset simulation | no control output unknown after reset | passes on the final netlist (own check) | passes |
-| Clock tree | leaf clusters of at most 8, R7 | passes; `clk_core` skew 0.830 ns at slow, insertion 2.20 to 3.03 ns; the compare-select loop's 696 registers 0.506 ns (own check, sign-off parasitics not read, so estimates) | passes with the used spare flops accepted on either clock's leaf |
+| Clock tree | leaf clusters of at most 8, R7 | passes; `clk_core` skew 0.820 ns at slow, insertion 1.695 to 2.514 ns; the compare-select loop's 696 registers 0.287 ns (own check, global-route parasitics, so estimates) | passes with the used spare flops accepted on either clock's leaf |
 | Global route | no overflow | 0 | no new overflow (incremental) |
-| Routing, antennas | clean | router 0 violations, no opens or shorts; antennas pass (`routing`, `antenna`) | router 0 violations; antennas pass after spare gate area was added to six nets (`routing`, `antenna`) |
-| DRC, LVS | clean | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`). The kit's rule tables, its extra rules (stopped at 100 minutes) and its density deck, run on R22's GDS, find off-grid pin shapes, fill spacing at the fill regions' seam and 6 Via1 enclosures, and density only where the deck counts the notch (open items) | as the base |
-| Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M2Fil.h 30.37% in the window over the survivor banks (own check) | every rule met |
-| Static IR drop | under 3% per rail | 0.656% (7.87 mV) fed at the 246 VDD and 253 VSS strap crossings (`ir`) | 0.656% |
-| Power on the workload | | 154.33 mW at 140 MHz, typical corner (`power`) | 152.68 mW |
-| Cells | about 32,000 planned, ceiling 64,000 | 52,470 logic cells after synthesis, without the synthesis buffers; 73,998 placed cells (`size`, `placement`) | as the base |
+| Routing, antennas | clean | router 0 violations, no opens or shorts; antennas pass (`routing`, `antenna`) | router 0 violations; antennas pass with no repair (`routing`, `antenna`) |
+| DRC, LVS | clean | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`). The kit's full deck with its extra rules, on three windows of this GDS, finds nothing in the fill seam or the corner and only the kit SRAM's own off-grid pin shapes in the third (open items) | as the base |
+| Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M2Fil.h 30.45% in the window over the survivor banks (own check) | every rule met |
+| Static IR drop | under 3% per rail | 0.669% (8.02 mV) fed at the 246 VDD and 253 VSS strap crossings (`ir`) | 0.669% |
+| Power on the workload | | 150.0 mW at 140 MHz, typical corner (`power`) | 148.3 mW |
+| Cells | about 32,000 planned, ceiling 64,000 | 52,470 logic cells after synthesis, without the synthesis buffers; 73,844 placed cells (`size`, `placement`) | as the base |
 | Macros | R0 or MX, pins facing their channels | all R0 or MX (`macros`) | as the base |
 | Layers | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, TopMetal2 free | as set; no signal wire above Metal5, nothing on TopMetal2 (`routing`) | as the base |
 | Outline | die at most 3,420,000 um2 (locked goal) | 3,420,000 um2, 2,000 by 1,710 um (`goals`) | as the base |
 
 ## Open items
 
-- Setup at the slow corner, -1.095 ns on 661 endpoints (R26, as R22). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Five flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed, and R25 with a changed loop. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
-- Slew at 59 pins and capacitance at 20 (R26, as R22). Path B's SRAM pin registers sit at their macros' pins, and their logic lies on the far side of `u_align_b`'s SRAMs, so the router takes each net round the macro: 1,208 um and 312 fF from the `xnor2_1` that drives `u_mf_b.write_c0[22]`, where the design-rule repair's Steiner estimate crosses the macro in 197 um and 41 fF and so sees no violation. From commit 941bc2f the routed repair puts a buffer at each driver that still violates on the extracted wires and repeats antenna repair until none is left; on a copy of R22's routed database it left 2 slew pins at 0.60 ns against an SRAM input's 0.60 ns, no capacitance pin and no antenna net, with setup -1.086 ns (R27, the stage's own extraction). Release 1.1 was built before it, and no sign-off has run on a database that it repaired. The cause to remove is still the logic's side of the macro.
-- The kit's own decks, run by its `run_drc.py` on R22's GDS (equal to R26's base): the 37 rule tables ran to the end and found only 1,536 Metal1 pin shapes off the 5 nm grid (offgrid table, at pin shapes of zero size near (714, 579) um, not yet traced to their cell); the extra rules' deck (`sg13g2_maximal.drc`) was stopped by the run's own 100-minute limit before it ended, and had found fill shapes closer than the kit's fill spacing along y = 1,026 um, where the metal fill's two regions of the L meet (Metal2 80, Metal3 22, Metal4 1, TopMetal1 95 edge pairs), and 6 Via1 endcap enclosures (M2.c1) near (10, 5) um. The sign-off's DRC, the kit's main rules, passes. The fill seam wants one spacing held between the two regions; it was found after R26 and is not fixed.
-- The kit's density deck on the same GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch).
+- Setup at the slow corner, -0.703 ns on 576 endpoints (R31). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Six flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, and R28 with the clock tree's repeaters 200 um apart, which took the figure to -0.696 ns in R30. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
+- The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's base it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
+- The kit's density deck on R22's GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch). It has not been run on R31's GDS.
 
 ## Layout of the repository
 
@@ -103,5 +101,6 @@ CI installs Icarus Verilog and Verilator from apt and NumPy from PyPI when they 
 | `make scan-shift` | shifts a pattern through every scan chain of the legalized netlist in Icarus |
 | `make -j2 handoff` | writes the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) into `build/handoff/VARIANT` and reads them back; `HANDOFF_RESULTS` and `HANDOFF_OUT` point it at another database and folder (integration notes, section Views) |
 | `make pin-table` | regenerates the pin tables of the integration notes from the routed database |
+| `make kit-drc-windows` | the kit's full DRC deck with its extra rules on windows of the final GDS (`KIT_DRC_WINDOWS`), clipped and flattened; `make check-kit-drc-selftest` requires it to fail on two close Metal2 wires, in the top cell and in a subcell |
 
 The project's own checks on the final database are `make final-scan-shift` (every chain), `make netlist-reset` (four-state simulation in Icarus, no control output unknown after reset), `make clock-tree` (skew, insertion delay, leaf clusters and R7), `make final-scan-spares` (chains and spares on the routed netlist), `make layer-density` (each owned layer after fill, by the kit's density rules) and `make power-sources` (the committed supply feed points against the routed stripes).

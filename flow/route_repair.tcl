@@ -173,7 +173,84 @@ proc saloum_rr_buffer_drivers { buffer_cell buffer_name } {
     return $buffers
 }
 
+# Weak drivers of long nets on the failing setup paths
+# repair_timing leaves them. On R31's routed database the worst path (-0.703 ns)
+# ran through an sg13g2_nand3_1, which has no stronger size, driving 83 fF over
+# 320 um to a buffer beside the capturing register, one stage of 0.944 ns, and
+# the worst paths of its 576 failing endpoints held 34 such drivers. A buffer
+# at the driver takes the wire. The worst path to each failing endpoint is read
+# stage by stage: a logic cell or buffer of drive 1 or 2 whose stage takes more
+# than 0.4 ns into more than 40 fF, or a flip-flop whose stage takes more than
+# 0.55 ns into more than 100 fF (its clock-to-output alone is about 0.35 ns).
+proc saloum_rr_slow_stage_drivers { } {
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -fields {fanout cap slew} -format full -digits 4
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        # fanout, load (pF), slew, delay, time, edge, pin, (cell)
+        set words [regexp -inline -all {\S+} $line]
+        if { [llength $words] != 8 || ![string is integer -strict [lindex $words 0]]
+             || ![string is double -strict [lindex $words 1]]
+             || ![string is double -strict [lindex $words 3]] } {
+            continue
+        }
+        set load [lindex $words 1]
+        set delay [lindex $words 3]
+        set pin [lindex $words 6]
+        set cell [string trim [lindex $words 7] "()"]
+        if { [regexp {^sg13g2_s?dfr} $cell] } {
+            set slow [expr {$delay > 0.55 && $load > 0.1}]
+        } elseif { [regexp {^sg13g2_(lgcp|dl[hl]|buf_(4|8|16)$|inv_(4|8|16)$)} $cell] } {
+            set slow 0
+        } else {
+            set slow [expr {[regexp {_[12]$} $cell] && $delay > 0.4 && $load > 0.04}]
+        }
+        if { $slow } {
+            dict set drivers $pin [list $cell $load $delay]
+        }
+    }
+    return $drivers
+}
 set route_buffers [saloum_rr_buffer_drivers $route_buffer_cell route_repair_buffer]
+
+# Buffer the slow stages, reading the paths again after each pass, since the
+# next worst path can hold other such drivers: on a copy of R31's routed
+# database a first pass put 40 buffers and took the estimate from -0.703 to
+# -0.487 ns, and a second found 4 more.
+set stage_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow_stages [saloum_rr_slow_stage_drivers]
+    set inserted 0
+    dict for {name info} $slow_stages {
+        set pin [sta::find_pin $name]
+        if { $pin eq "NULL" } {
+            error "route_repair.tcl: cannot find the pin $name of a slow stage"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set db_net [$iterm getNet]
+        if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
+            saloum_rr_stamp "skipped $name: [$db_net getSigType] net, or dont_touch"
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set buffer [insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $route_buffer_cell \
+            -location [list $x $y] -buffer_name route_stage_buffer]
+        lappend route_buffers [get_full_name $buffer]
+        incr inserted
+        saloum_rr_stamp "[get_full_name $buffer] at $name, [lindex $info 0], [lindex $info 1] pF, [lindex $info 2] ns"
+    }
+    incr stage_buffers $inserted
+    saloum_rr_stamp "slow-stage pass $pass: $inserted $route_buffer_cell at weak drivers on failing paths"
+    report_worst_slack -max -digits 3
+    if { $inserted == 0 } {
+        break
+    }
+}
+saloum_rr_stamp "$stage_buffers $route_buffer_cell at weak drivers of slow stages on failing paths"
 
 # Keep the new buffers through the timing repair
 # The buffered nets now have placement estimates, on which repair_timing would

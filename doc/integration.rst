@@ -6,7 +6,7 @@ The recovery block sits in the notch at the northeast corner, 800 um wide and 68
 The sample and estimate pins face the notch, the byte stream leaves on the west edge, and the register port and scan are on the south edge.
 
 Figures in these notes come from the runs that they name.
-R31 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the base's views from it.
+R31 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it.
 R22 and R24 are the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
 Neither revision is signed off, and the open items are listed in the README.
 

@@ -73,6 +73,6 @@ The windows cover about 0.11 mm2; the rest of the block was not run under the ex
 Hand-off views
 --------------
 
-``make -j2 handoff THREADS=3`` on this build's base database wrote every view and read them back (exit 0).
-The hand-off parasitics gave the sign-off's slacks: setup -0.703 ns and hold +0.134 ns at slow in ``func``, setup +1.838 ns at typical, hold +0.050 ns at fast.
+``make -j2 handoff THREADS=3`` on this build's base database, and again on its respin's, wrote every view and read them back (exit 0 both).
+The hand-off parasitics gave the sign-off's slacks: in the base setup -0.703 ns and hold +0.134 ns at slow in ``func``, setup +1.838 ns at typical, hold +0.050 ns at fast; in the respin -0.704, +0.137, +1.836 and +0.045 ns.
 The abstract is 2,000 by 1,710 um with 265 pins.

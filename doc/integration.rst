@@ -6,8 +6,8 @@ The recovery block sits in the notch at the northeast corner, 800 um wide and 68
 The sample and estimate pins face the notch, the byte stream leaves on the west edge, and the register port and scan are on the south edge.
 
 Figures in these notes come from the runs that they name.
-R31 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it.
-R22 and R24 are the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
+R33 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it.
+R31 is the build before it, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
 Neither revision is signed off, and the open items are listed in the README.
 
 Views
@@ -65,7 +65,7 @@ That file holds one model, which the kit names nominal, so it distinguishes no c
 One extraction is written under each corner's name, with its capacitance unit scaled as the sign-off scales it: by 1.12 at the slow corner and 0.88 at the fast one.
 The kit also ships minimum, nominal and maximum OpenRCX rules derived from Magic, which its own LibreLane configuration leaves commented out, and the views do not use them.
 
-On R31's base database and the same constraints, the hand-off parasitics give the sign-off's worst slacks: setup -0.703 ns and hold +0.134 ns at slow, setup +1.838 ns against the sign-off's +1.839 ns at typical, and hold +0.050 ns at fast (R22's gave -1.095, +0.206, +1.763 and +0.048 ns in the same way).
+On R33's base database and the same constraints, the hand-off parasitics give the sign-off's worst slacks: setup -0.456 ns and hold +0.145 ns at slow, setup +1.812 ns at typical, and hold +0.049 ns at fast; on its respin -0.456, +0.145, +1.810 and +0.042 ns (R22's base gave -1.095, +0.206, +1.763 and +0.048 ns in the same way).
 Before the scale was applied, the views read -0.812 ns at slow on R13's database where the sign-off read -1.387 ns (R17).
 
 Constraints
@@ -95,11 +95,11 @@ Hold at the block's outputs therefore reads optimistic in the views wherever a f
 For hold at ``est_ready``, ``byte_valid`` and the other outputs, rely on the output budget of 0 ns, which the block's sign-off holds, or time the netlist with its SPEF.
 
 ``make handoff`` reads the abstract and each view back in a fresh session, instantiates the block in a bare top and times six ports against the full netlist at the same corner.
-Setup and input hold agreed within 0.001 ns at every corner on R31's base views.
-Output hold read high in the views by up to 1.183 ns at slow, 0.716 ns at typical and 0.453 ns at fast (R31).
+Setup and input hold agreed within 0.001 ns at every corner on R33's base views.
+Output hold read high in the views by up to 1.180 ns at slow, 0.717 ns at typical and 0.456 ns at fast (R33).
 The same check fails when it is given the fast view against the slow netlist, by up to 2.579 ns (R17).
 
-.. list-table:: Probe paths at the slow corner, propagated clocks, no derate (R31, base)
+.. list-table:: Probe paths at the slow corner, propagated clocks, no derate (R33, base)
    :header-rows: 1
 
    * - Port
@@ -108,20 +108,20 @@ The same check fails when it is given the fast view against the slow netlist, by
      - Netlist (ns)
    * - ``smp_tdata[0]``
      - setup, hold
-     - 3.533, 0.048
-     - 3.533, 0.048
+     - 3.533, 0.047
+     - 3.533, 0.047
    * - ``est_valid``
      - setup, hold
-     - 2.761, -0.506
-     - 2.761, -0.506
+     - 2.760, -0.513
+     - 2.760, -0.513
    * - ``est_ready``
      - setup, hold
-     - -0.019, 3.665
-     - -0.020, 2.481
+     - -0.020, 3.661
+     - -0.021, 2.481
    * - ``byte_valid``
      - setup, hold
-     - -0.517, 3.753
-     - -0.517, 2.897
+     - -0.559, 3.783
+     - -0.559, 2.904
    * - ``csr_req``
      - setup, hold
      - 7.153, 0.452
@@ -137,7 +137,7 @@ Pins
 ----
 
 Signal pins are 1 um deep and as wide as a minimum wire, on Metal3 on the west and east-facing edges and on Metal4 on the south and north-facing edges.
-The tables below are generated from the routed database by ``make pin-table``; regenerated from R31's, they equal R22's, and the second stepping keeps every pin.
+The tables below are generated from the routed database by ``make pin-table``; regenerated from R31's, they equal R22's, and R33 changed no pin, and the second stepping keeps every pin.
 Positions are pin centres in the block's coordinates, along y on the west and east-facing edges and along x on the others.
 
 .. include:: pins.rst
@@ -153,7 +153,7 @@ The block draws nothing on TopMetal2, TopVia2 or in the notch.
 The chip feeds the stripes from horizontal TopMetal2 straps with one VDD and one VSS strap every 151.2 um.
 In the block's coordinates the VDD straps lie at y = 37.8 + 151.2k um and the VSS straps at y = 113.4 + 151.2k um, with TopVia2 at each crossing with a stripe of the same net.
 The static drop analysis is fed only at those crossings, 246 for VDD and 253 for VSS (``signoff/saloum_det.power.toml``, generated from the routed stripes).
-On that feed the block's own drop was 0.669% of the supply, 8.02 mV, on the workload's 150.0 mW at the typical corner (R31), and the same in the second stepping (148.3 mW, R31).
+On that feed the block's own drop was 0.673% of the supply, 8.08 mV, on the workload's 150.1 mW at the typical corner (R33), and 0.674% in the second stepping (148.4 mW, R33).
 The chip's drop down to the crossings adds to it, and the two together must stay within the chip's IR budget.
 
 TopMetal2 density
@@ -225,7 +225,7 @@ The buffer adds about 0.33 ns at slow, since it drives 91 fF of pin and wire.
      - 0.196 to 0.213
      - 0.274
 
-The table is R17's, from R13's database. In R31 the sign-off read a mean arrival of 1.819 ns for ``clk_core`` and 0.496 ns for ``clk_csr`` at slow, 1.157 and 0.313 ns at typical and 0.789 and 0.204 ns at fast, and a clock skew of 0.780 ns; in R22 it read 2.434 ns for ``clk_core`` at slow.
+The table is R17's, from R13's database. In R33 the sign-off read a mean arrival of 1.820 ns for ``clk_core`` and 0.497 ns for ``clk_csr`` at slow, 1.157 and 0.313 ns at typical and 0.789 and 0.204 ns at fast, and a clock skew of 0.766 ns; in R22 it read 2.434 ns for ``clk_core`` at slow.
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.
@@ -281,7 +281,7 @@ Test
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_csr``, and ``scan_out`` is held low while ``scan_en`` is low.
 Shift at 25 MHz on both clocks.
 
-.. list-table:: Scan chains of both revisions (R31)
+.. list-table:: Scan chains of both revisions (R33)
    :header-rows: 1
 
    * - Chain
@@ -312,7 +312,7 @@ The second stepping joins the sticky overrun bit to chain 1 after ``u_csr_regs.m
 Spare cells
 -----------
 
-The base holds 762 spare groups and 4 spare scan flip-flops, 3.41% of the standard-cell area, with every logic cell within 42.0 um of a group (R31).
-The second stepping uses 38 of them: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI) (R31).
-On R31's base no net broke the antenna ratio after the change, so the respin's antenna repair used no spare gate; on R22's base it took 8 NAND2 gates, with their outputs open, as gate area on six nets (R19).
+The base holds 762 spare groups and 4 spare scan flip-flops, 3.40% of the standard-cell area, with every logic cell within 42.0 um of a group (R33).
+The second stepping uses 38 of them: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI) (R33).
+On R31's and R33's bases no net broke the antenna ratio after the change, so the respin's antenna repair used no spare gate; on R22's base it took 8 NAND2 gates, with their outputs open, as gate area on six nets (R19).
 After it, 2 spare flip-flops and the other cells of the 762 groups are left for a later change.

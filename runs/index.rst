@@ -3,7 +3,7 @@ Saloum-DET runs
 Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, R27 the routed repair stage alone on copies of R22's routed database, and R28 the tree and global-route stages alone on a copy of R29's placed database.
 R07 ran the flow of commit ca11fe3 on the frozen RTL of commit 86d1456.
 R22 ran the flow of commits 43aecf9 to a87776d, resumed at the stage that each fix changed, as its record lists.
-R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f; R30 and R31 ran it in one piece on their commits.
+R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f; R30 to R33 ran it in one piece on their commits.
 R17 ran no flow: it wrote the hand-off views of R13's database, and its slack figures are on the hand-off parasitics at nominal RC.
 Slack figures are at the slow corner in ``func``, from the stage named, and estimates where the stage has no extracted parasitics.
 Area is the flow's design area (cells and macros) at the last stage reached, or the synthesized area where the run stopped earlier.
@@ -301,3 +301,23 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - 0
      - 0
      - 1,006,176 (cells)
+   * - R32
+     - base and its respin, one ``make signoff``, pending rows matched to R31
+     - 7e5bf32
+     - filled GDS, whole sign-off and own checks
+     - -0.703
+     - -121.3
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 1,006,176 (cells)
+   * - R33
+     - base and its respin, one ``make signoff``, buffers at weak drivers of slow stages in the routed repair
+     - 9ea747e
+     - filled GDS, whole sign-off and own checks
+     - -0.456
+     - -81.1
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 1,007,721 (cells)

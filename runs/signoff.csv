@@ -1,31 +1,31 @@
 name,figure,value
 saloum_det,bench_cycles,33336
 saloum_det,bench_throughput_mbps,139.766
-saloum_det,cell_area_um2,1.00618e+06
+saloum_det,cell_area_um2,1.00772e+06
 saloum_det,core_area_um2,3.33723e+06
 saloum_det,die_area_um2,3.42e+06
 saloum_det,excepted_endpoints,448
 saloum_det,exceptions,10
-saloum_det,hold_slack_ns,0.049652
+saloum_det,hold_slack_ns,0.049435
 saloum_det,max_delays_ns,7
 saloum_det,period_ns,7.1428
-saloum_det,power_mw,149.99
-saloum_det,setup_slack_ns,-0.703042
+saloum_det,power_mw,150.065
+saloum_det,setup_slack_ns,-0.455814
 saloum_det,synth_cells,102230
 saloum_det,timed_endpoints,20128
-saloum_det,wire_length_um,2.99623e+06
+saloum_det,wire_length_um,2.9928e+06
 saloum_det_respin,bench_cycles,33336
 saloum_det_respin,bench_throughput_mbps,139.766
-saloum_det_respin,cell_area_um2,1.00618e+06
+saloum_det_respin,cell_area_um2,1.00772e+06
 saloum_det_respin,core_area_um2,3.33723e+06
 saloum_det_respin,die_area_um2,3.42e+06
 saloum_det_respin,excepted_endpoints,452
 saloum_det_respin,exceptions,10
-saloum_det_respin,hold_slack_ns,0.045106
+saloum_det_respin,hold_slack_ns,0.042483
 saloum_det_respin,max_delays_ns,7
 saloum_det_respin,period_ns,7.1428
-saloum_det_respin,power_mw,148.337
-saloum_det_respin,setup_slack_ns,-0.704293
+saloum_det_respin,power_mw,148.411
+saloum_det_respin,setup_slack_ns,-0.455799
 saloum_det_respin,synth_cells,102075
 saloum_det_respin,timed_endpoints,20136
-saloum_det_respin,wire_length_um,3.00131e+06
+saloum_det_respin,wire_length_um,2.99789e+06

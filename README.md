@@ -5,24 +5,24 @@ It matches both transmit paths to the two principal Laurent pulses, holds the fi
 It is one flat block, `saloum_det`, in IHP SG13G2 with ten SRAM macros in an L-shaped outline of 2,000 by 1,710 um.
 The second stepping rounds the residual feedback term and adds a sticky overrun bit, as a metal-only change of the base's spare cells.
 
-![Routed layout of R31: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
+![Routed layout of R33: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
 
 Test command: `make -j2 ci`
 
 ## Releases
 
-Release 1.2 is commit d75559e's design, built in one piece by R31: `make signoff THREADS=8 RECORD=1` on a fresh clone, the base from synthesis to the filled GDS with its sign-off and own checks, then the second stepping as a metal-only respin of that base with its own.
-The sign-off's limits and checks are those of the commit; commit 7e5bf32 changes only `signoff/pending`, removing the slew and capacitance rows that R31 left with nothing under them, and R32 builds that commit the same way.
-Neither revision is signed off. Both are open on one check alone, setup at the slow corner: -0.703 ns on 576 endpoints in the base and -0.704 ns on 578 in the respin, all in the compare-select loop.
+Release 1.2 is commit 9ea747e, built in one piece by R33: `make signoff THREADS=8 RECORD=1` on a fresh clone, the base from synthesis to the filled GDS with its sign-off and own checks, then the second stepping as a metal-only respin of that base with its own, ending with exit status 0.
+Neither revision is signed off. Both read SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.456 ns on 518 endpoints in the base and -0.456 ns on 516 in the respin, all in the compare-select loop.
 Every other sign-off check passes in both revisions, electrical among them, with no pin over slew, capacitance or fanout at any corner, and every own check passes.
-As run, R31's sign-offs read SIGNOFF FAIL, on `electrical` only, because the pending rows of slew and capacitance were still in the file while nothing failed under them; run again on the same databases with commit 7e5bf32's file, they read SIGNOFF OPEN with 29 and 30 checks passed, slack alone open.
+The commits after 9ea747e change only records, documents and the text of `signoff/pending`.
 
-Release 1.1 was commit 7ee19d4 (R26) and release 1.0 commit 963f787 (R22 and R24); each had the same setup miss, larger (-1.095 ns), and 59 pins over slew and 20 over capacitance at path B's SRAM pin registers.
+R31 (commit d75559e) and R32 (commit 7e5bf32) built the design before the routed repair buffered slow stages, each in one piece: setup -0.703 ns on 576 endpoints, the same figure in both, which shows the build repeating at a fixed thread count.
+Release 1.1 was commit 7ee19d4 (R26) and release 1.0 commit 963f787 (R22 and R24); each missed setup by 1.095 ns and had 59 pins over slew and 20 over capacitance at path B's SRAM pin registers.
 The RTL is frozen at commit 86d1456 with the outline (Saloum-DET specification, section RTL freeze), and the design stays at eight states (R14); a carry-save comparison in the loop was built and returned (R25).
 
 ## Targets and results
 
-Figures come from R31, the one-piece build of commit d75559e (record `runs/r31_release_build.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run.
+Figures come from R33, the one-piece build of commit 9ea747e (record `runs/r33_release_build.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run.
 Slack figures are at sign-off, on extracted parasitics.
 
 | Target | Specification | Base | Second stepping |
@@ -32,16 +32,16 @@ Slack figures are at sign-off, on extracted parasitics.
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% (`mutants`); the three survivors cannot show at the ports, as the bench notes explain | 86.7%, 95% on the patched RTL |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.3% of branches (`coverage`), also in CI | 99.4%, 98.3% on the patched RTL |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass; equivalence against the flow's synthesis of the patched RTL |
-| Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -0.703 ns on 576 endpoints, TNS -121.3 ns, all in the compare-select loop | -0.704 ns on 578 endpoints, TNS -121.6 ns, the base's loop |
-| Setup at typical and fast | slack at least 0 | +1.839 ns, +2.372 ns | +1.837 ns, +2.371 ns |
-| Hold at slow, typical and fast | slack at least 0 | +0.134 ns, +0.108 ns, +0.050 ns | +0.137 ns, +0.112 ns, +0.045 ns |
-| Scan shift timing | 25 MHz on both clocks | setup +1.702 ns in shift at slow; hold as in func | setup +1.701 ns in shift at slow |
+| Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -0.456 ns on 518 endpoints, TNS -81.1 ns, all in the compare-select loop | -0.456 ns on 516 endpoints, TNS -82.3 ns, the base's loop |
+| Setup at typical and fast | slack at least 0 | +1.812 ns, +2.354 ns | +1.810 ns, +2.353 ns |
+| Hold at slow, typical and fast | slack at least 0 | +0.145 ns, +0.109 ns, +0.049 ns | +0.145 ns, +0.113 ns, +0.042 ns |
+| Scan shift timing | 25 MHz on both clocks | setup +1.686 ns in shift at slow; hold as in func | setup +1.684 ns in shift at slow |
 | Uncertainty, port budgets, drivers and loads | 0.21 / 0.05 ns; 2.9, 3.2, 3.6, 10 ns; `sg13g2_buf_2`, 20 fF | `sdc`, `constrained` and `exceptions` pass; port skew 0.374 ns on `clk_core` at slow (at most 0.5) | as the base; port skew 0.375 ns on `clk_core` |
 | Clock slew at typical | at most 150 ps | 43 ps, no pin over (`clocks`) | 43 ps |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.584 ns against 0.595 ns at an SRAM input, worst load 298.8 fF against 300 fF (`electrical`) | as the base |
-| Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04); 46.7% of the core at the end (`placement`) | as the base |
-| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.41% on the routed layout, farthest logic cell 42.0 um from a group (own check) | 38 spare cells in use, 23 for the rounding and 15 for the sticky bit; the rest as the base (own check) |
-| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 23 spare cells for the rounding, 15 for the sticky bit; all 191,676 instances keep their master, origin and orientation, 83 nets touched (`flow/respin.tcl`); `frozen` met, 0 changes |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.591 ns against 0.595 ns at an SRAM input, worst load 296.5 fF against 300 fF (`electrical`) | as the base |
+| Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04); 46.8% of the core at the end (`placement`) | as the base |
+| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.40% on the routed layout, farthest logic cell 42.0 um from a group (own check) | 38 spare cells in use, 23 for the rounding and 15 for the sticky bit; the rest as the base (own check) |
+| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 23 spare cells for the rounding, 15 for the sticky bit; all 191,719 instances keep their master, origin and orientation, 83 nets touched (`flow/respin.tcl`); `frozen` met, 0 changes |
 | Base layers of the two revisions | identical through Cont | | identical: Activ, GatPoly, NWell, pSD and Cont, drawing and filler (`make respin-xor`) |
 | Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7; every chain shifts on the final netlist (own check) | chain 1 with 683 flops, chain 7 with 43; every chain shifts on the final netlist |
 | Four-state reset simulation | no control output unknown after reset | passes on the final netlist (own check) | passes |
@@ -49,19 +49,19 @@ Slack figures are at sign-off, on extracted parasitics.
 | Global route | no overflow | 0 | no new overflow (incremental) |
 | Routing, antennas | clean | router 0 violations, no opens or shorts; antennas pass (`routing`, `antenna`) | router 0 violations; antennas pass with no repair (`routing`, `antenna`) |
 | DRC, LVS | clean | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`). The kit's full deck with its extra rules, on three windows of this GDS, finds nothing in the fill seam or the corner and only the kit SRAM's own off-grid pin shapes in the third (open items) | as the base |
-| Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M2Fil.h 30.45% in the window over the survivor banks (own check) | every rule met |
-| Static IR drop | under 3% per rail | 0.669% (8.02 mV) fed at the 246 VDD and 253 VSS strap crossings (`ir`) | 0.669% |
-| Power on the workload | | 150.0 mW at 140 MHz, typical corner (`power`) | 148.3 mW |
-| Cells | about 32,000 planned, ceiling 64,000 | 52,470 logic cells after synthesis, without the synthesis buffers; 73,844 placed cells (`size`, `placement`) | as the base |
+| Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M2Fil.h 30.42% in the window over the survivor banks (own check) | every rule met; M2Fil.h 30.43% |
+| Static IR drop | under 3% per rail | 0.673% (8.08 mV) fed at the 246 VDD and 253 VSS strap crossings (`ir`) | 0.674% |
+| Power on the workload | | 150.1 mW at 140 MHz, typical corner (`power`) | 148.4 mW |
+| Cells | about 32,000 planned, ceiling 64,000 | 52,470 logic cells after synthesis, without the synthesis buffers; 73,958 placed cells (`size`, `placement`) | as the base |
 | Macros | R0 or MX, pins facing their channels | all R0 or MX (`macros`) | as the base |
 | Layers | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, TopMetal2 free | as set; no signal wire above Metal5, nothing on TopMetal2 (`routing`) | as the base |
 | Outline | die at most 3,420,000 um2 (locked goal) | 3,420,000 um2, 2,000 by 1,710 um (`goals`) | as the base |
 
 ## Open items
 
-- Setup at the slow corner, -0.703 ns on 576 endpoints (R31). The compare-select loop's worst path runs through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Six flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, and R28 with the clock tree's repeaters 200 um apart, which took the figure to -0.696 ns in R30. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair, since the larger array spread its wires and fanout trees further; it was returned, and the RTL stays frozen. About 2.2 ns of the placed loop path sits in the placer's buffers and a fanout tree of 1.1 ns, against 4.8 ns of logic (R25), so what remains is physical.
-- The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's base it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
-- The kit's density deck on R22's GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch). It has not been run on R31's GDS.
+- Setup at the slow corner, -0.456 ns on 518 endpoints (R33). The compare-select loop's paths run through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Seven flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, R28 with the clock tree's repeaters 200 um apart (-0.703 ns in R31), and R33 with buffers at the weak drivers of slow stages, which took 0.247 ns. R33's worst path has no single slow stage left: 6.69 ns of data path over 41 stages, launched 0.37 ns later than captured, so the clock skew among the loop's registers (0.287 ns by the own check's estimate) is the next cause to take on. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair; it was returned, and the RTL stays frozen.
+- The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's and R33's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
+- The kit's density deck on R22's GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch). It has not been run on a later GDS.
 
 ## Layout of the repository
 

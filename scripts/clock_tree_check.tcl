@@ -150,6 +150,10 @@ if {[catch {
     if {($spef_slow eq "") != ($spef_fast eq "")} {
         error "set both TREE_SPEF_SLOW and TREE_SPEF_FAST, or neither"
     }
+    set spef [setting TREE_SPEF ""]
+    if {$spef ne "" && $spef_slow ne ""} {
+        error "set TREE_SPEF or the two corner files, not both"
+    }
 
     # Read both corners' libraries
     set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
@@ -191,7 +195,15 @@ if {[catch {
 
     # Load or estimate the parasitics
     source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
-    if {$spef_slow ne ""} {
+    if {$spef ne ""} {
+        # Scale the nominal extraction to each corner as the sign-off does
+        if {![file readable $spef]} {
+            error "SPEF $spef is not readable"
+        }
+        source [file join [file dirname [info script]] .. flow corner_rc.tcl]
+        saloum_corner_spef $spef
+        note "parasitics: extracted, read from $spef with each corner's capacitance scale"
+    } elseif {$spef_slow ne ""} {
         foreach {corner spef} [list slow $spef_slow fast $spef_fast] {
             if {![file readable $spef]} {
                 error "SPEF $spef is not readable"

@@ -319,7 +319,7 @@ netlist-reset:
 
 # Report skew and insertion delay and check the tree's structure
 clock-tree:
-	TREE_ODB=$(FINAL_ODB) TREE_SPARES_IN_USE=$(SCAN_SPARES_IN_USE) \
+	TREE_ODB=$(FINAL_ODB) \
 	    openroad -no_init -exit -threads $(THREADS) -log $(FLOW_RESULTS)/clock_tree_check.log \
 	    scripts/clock_tree_check.tcl
 

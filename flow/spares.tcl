@@ -323,9 +323,9 @@ while { $spare_area < $needed } {
 
 # Create and tie one group's cells
 # Each tie serves at most eight inputs, the library's fanout limit.
-proc spare_build { block db name_prefix kinds flop_master x y row_height {line_limit 16.0} } {
+proc spare_build { block db name_prefix kinds flop_master x y row_height {line_limit 16.0} {clock clk_core} } {
   set dbu [$block getDbUnitsPerMicron]
-  set clock_net [[$block findBTerm clk_core] getNet]
+  set clock_net [[$block findBTerm $clock] getNet]
   set low_loads 8
   set high_loads 8
   set low_count 0
@@ -429,6 +429,32 @@ foreach point $groups kinds $contents {
   incr index
 }
 
+# Put a clk_csr spare flop beside the write enable register
+# Write data bit 0 has no register in the base, and the second stepping needs
+# one on clk_csr. A flop clocked here joins that clock's tree when it is built,
+# so the respin connects it without moving a clock pin.
+set we_flop NULL
+foreach inst [$block getInsts] {
+  if { [regexp {^u_csr_front\.core_we(\$|$)} [$inst getName]] && [$inst findITerm SCD] ne "NULL" } {
+    set we_flop $inst
+  }
+}
+if { $we_flop eq "NULL" } {
+  utl::error FLW 941 "spares: no u_csr_front.core_we scan flop found"
+}
+set box [$we_flop getBBox]
+set we_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+set we_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+set point [spare_snap $segments $obstacles $we_x $we_y]
+if { $point eq "" } {
+  utl::error FLW 942 "spares: no free row near u_csr_front.core_we"
+}
+lassign $point csr_x csr_y
+set csr_cells [spare_build $block $db spare_csr flop $flop_master $csr_x $csr_y $row_height 16.0 clk_csr]
+incr created [llength $csr_cells]
+set spare_area [expr { $spare_area + $flop_area }]
+utl::info FLW 943 "spares: clk_csr spare flop at ([format %.1f $csr_x], [format %.1f $csr_y]) um, [format %.1f [expr { hypot($csr_x - $we_x, $csr_y - $we_y) }]] um from [$we_flop getName]"
+
 # Gather the truncation register into one block at its centroid, two flops
 # to a row, and lay the rounding cluster in rows as wide as the block, half
 # above and half below it, so that the respin's increment is short and every
@@ -469,7 +495,7 @@ utl::info FLW 940 "spares: [llength $trunc_flops] truncation flops gathered at (
 
 # Report the share and the reach
 set share [expr { 100.0 * $spare_area / ($logic_area + $spare_area) }]
-utl::info FLW 936 "spares: [llength $groups] groups, [llength $flop_groups] spare flops ($flop_master_name), [llength $round_cells] rounding cells by [llength $trunc_flops] truncation flops"
+utl::info FLW 936 "spares: [llength $groups] groups, [expr { [llength $flop_groups] + 1 }] spare flops ($flop_master_name), [llength $round_cells] rounding cells by [llength $trunc_flops] truncation flops"
 utl::info FLW 937 "spares: $created cells, [format %.0f $spare_area] um2 of spare gates and flops, [format %.2f $share]% of [format %.0f [expr { $logic_area + $spare_area }]] um2 standard-cell area, every logic cell within [format %.1f $farthest] um of a group point"
 
 # Connect the spare cells to the supplies

@@ -550,6 +550,9 @@ proc run_check { } {
     set nearest 1e9
     set nearest_spare NULL
     foreach spare $spare_flops {
+      if { [clock_of [$spare findITerm CLK]] ne "clk_core" } {
+        continue
+      }
       set distance [distance [center $status_flop] [center $spare]]
       if { $distance < $nearest } {
         set nearest $distance
@@ -557,7 +560,7 @@ proc run_check { } {
       }
     }
     if { $nearest_spare eq "NULL" } {
-      fail "no spare flop for the status bit"
+      fail "no clk_core spare flop for the status bit"
     } else {
       set clock_net [[$nearest_spare findITerm CLK] getNet]
       set leaf_driver ""
@@ -578,12 +581,57 @@ proc run_check { } {
     }
   }
 
+  # Write data bit 0's flop: a spare within 50 um of u_csr_front.core_we, on a
+  # leaf of the register clock's tree
+  set we_flop NULL
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_csr_front\.core_we(\$|$)} [$inst getName]] && [$inst findITerm SCD] ne "NULL" } {
+      set we_flop $inst
+    }
+  }
+  if { $we_flop eq "NULL" } {
+    fail "no u_csr_front.core_we flop found"
+  } else {
+    set nearest 1e9
+    set nearest_spare NULL
+    foreach spare $spare_flops {
+      if { [clock_of [$spare findITerm CLK]] ne "clk_csr" } {
+        continue
+      }
+      set distance [distance [center $we_flop] [center $spare]]
+      if { $distance < $nearest } {
+        set nearest $distance
+        set nearest_spare $spare
+      }
+    }
+    if { $nearest_spare eq "NULL" } {
+      fail "no spare flop on clk_csr for write data bit 0"
+    } else {
+      set clock_net [[$nearest_spare findITerm CLK] getNet]
+      set leaf_driver ""
+      foreach iterm [$clock_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set leaf_driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      puts [format "  write data bit 0: spare flop %s %.1f um from %s, clock %s driven by %s" [$nearest_spare getName] $nearest [$we_flop getName] [$clock_net getName] [expr { $leaf_driver eq "" ? "a port" : $leaf_driver }]]
+      if { $nearest > 50.0 } {
+        fail [format "the nearest clk_csr spare flop lies %.1f um from u_csr_front.core_we, more than 50 um" $nearest]
+      }
+      if { $::scan_routed && ![regexp {^sg13g2_(buf|inv)_} $leaf_driver] } {
+        fail "the write data spare flop is not on a leaf of the clock tree"
+      }
+    }
+  }
+
+  # An unused spare flop is on clk_core, or on clk_csr in the csr group
   foreach inst $spare_flops {
     if { [dict exists $in_chain [$inst getName]] } {
       continue
     }
-    if { [clock_of [$inst findITerm CLK]] ne "clk_core" } {
-      fail "spare flop [$inst getName] is clocked by '[clock_of [$inst findITerm CLK]]', not clk_core"
+    set expected [expr { [string match spare_csr_* [$inst getName]] ? "clk_csr" : "clk_core" }]
+    if { [clock_of [$inst findITerm CLK]] ne $expected } {
+      fail "spare flop [$inst getName] is clocked by '[clock_of [$inst findITerm CLK]]', not $expected"
     }
     set q_net [[$inst findITerm Q] getNet]
     if { $q_net ne "NULL" && [llength [$q_net getITerms]] > 1 } {

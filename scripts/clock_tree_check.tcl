@@ -472,9 +472,10 @@ if {[catch {
         }
     }
 
-    # Check that the spare flops hang on leaves of the core tree
-    # TREE_SPARES_IN_USE=1 lets a respin's used spare flops hang on any clock's leaf.
-    set spares_in_use [expr {[setting TREE_SPARES_IN_USE 0] eq "1"}]
+    # Check that the spare flops hang on leaves of their own clock's tree
+    # The csr group's flop is on clk_csr, every other spare flop on clk_core.
+    # A respin connects spare flops without moving their clock pins, so a used
+    # spare is held to the same rule.
     set spare_flops {}
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
@@ -484,7 +485,9 @@ if {[catch {
     if {![llength $spare_flops]} {
         fail "no spare flop found"
     }
+    set spare_clocks {}
     foreach inst $spare_flops {
+        set expected [expr {[string match spare_csr_* [$inst getName]] ? "clk_csr" : "clk_core"}]
         set net [[$inst findITerm CLK] getNet]
         if {$net eq "NULL" || ![dict exists $tree_nets $net]} {
             fail "spare flop [$inst getName] has its clock pin on no clock net"
@@ -496,21 +499,16 @@ if {[catch {
         if {[llength [dict get $record gates]]} {
             append where ", gated by [join [dict get $record gates] {, }]"
         }
-
-        # Accept a spare flop that a respin has put to use on a leaf of either clock
-        set used 0
-        set output [[$inst findITerm Q] getNet]
-        if {$spares_in_use && $output ne "NULL" && [llength [loads_of $output]] > 0} {
-            set used 1
-        }
-        if {$used && [lindex $driver 0] in {buffer inverter} && [dict get $record leaf]} {
-            note "spare flop [$inst getName] in use on $where ([dict get $record clock])"
-            continue
-        }
-        if {[dict get $record clock] ne "clk_core" || [lindex $driver 0] ni {buffer inverter} || ![dict get $record leaf]} {
-            fail "spare flop [$inst getName] is not on a leaf of the clk_core tree ($where)"
+        if {[dict get $record clock] ne $expected || [lindex $driver 0] ni {buffer inverter} || ![dict get $record leaf]} {
+            fail "spare flop [$inst getName] is not on a leaf of the $expected tree ($where, [dict get $record clock])"
         } else {
-            note "spare flop [$inst getName] on $where"
+            note "spare flop [$inst getName] on $where ($expected)"
+            lappend spare_clocks $expected
+        }
+    }
+    foreach name {clk_core clk_csr} {
+        if {$name ni $spare_clocks} {
+            fail "no spare flop on a leaf of the $name tree"
         }
     }
 } message]} {

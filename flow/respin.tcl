@@ -39,6 +39,23 @@ proc respin_placement { block } {
 }
 set placement_before [respin_placement $block]
 
+# Record the net on every clock pin
+# A net is known by its id, since nets that share a name with an instance are
+# renamed below.
+proc respin_clock_pins { block } {
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" } {
+        set net [$iterm getNet]
+        dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" [expr { $net eq "NULL" ? "" : [$net getId] }]
+      }
+    }
+  }
+  return $pins
+}
+set clock_pins_before [respin_clock_pins $block]
+
 #-----------------------------------------------------------------------------
 # Netlist queries
 #-----------------------------------------------------------------------------
@@ -779,10 +796,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Sort the spare flops by clock
+set core_spares {}
+set csr_spares {}
+foreach inst $spare_flops {
+  switch [respin_clock_root [$inst findITerm CLK]] {
+    clk_core { lappend core_spares $inst }
+    clk_csr { lappend csr_spares $inst }
+    default { respin_fail "spare flop [$inst getName] reaches neither clock port" }
+  }
+}
+respin_note "  spare flops: [llength $core_spares] on clk_core, [llength $csr_spares] on clk_csr"
+
 set read_point [respin_center $read_flop]
 set sticky_flop NULL
 set nearest 1e12
-foreach inst $spare_flops {
+foreach inst $core_spares {
   set distance [respin_distance [respin_center $inst] $read_point]
   if { $distance < $nearest } {
     set nearest $distance
@@ -790,16 +819,12 @@ foreach inst $spare_flops {
   }
 }
 if { $sticky_flop eq "NULL" || $nearest > 50.0 } {
-  respin_fail "no spare flop within 50 um of u_csr_regs.core_rdata\[0\]"
-}
-if { [respin_clock_root [$sticky_flop findITerm CLK]] ne "clk_core" } {
-  respin_fail "spare flop [$sticky_flop getName] is not clocked by clk_core"
+  respin_fail "no clk_core spare flop within 50 um of u_csr_regs.core_rdata\[0\]"
 }
 set leaf_driver [respin_driver [[$sticky_flop findITerm CLK] getNet]]
 if { $tree_built && ($leaf_driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$leaf_driver getInst] getMaster] getName]]) } {
   respin_fail "spare flop [$sticky_flop getName] is not on a leaf of the clk_core tree"
 }
-set spare_flops [lsearch -all -inline -not -exact $spare_flops $sticky_flop]
 dict lappend used_spares sticky $sticky_flop
 set sticky_point [respin_center $sticky_flop]
 respin_note "  sticky bit: spare flop [$sticky_flop getName], [format %.1f $nearest] um from [$read_flop getName]"
@@ -855,13 +880,14 @@ set read_b [respin_signal sticky "read enable inverted" $read_matches 1 $sticky_
 }]
 
 # Capture write data bit 0, which the base reads nowhere
-# Synthesis removed u_csr_front.core_wdata[0] from the base, so a second spare
-# flop takes its place on a clk_csr leaf: D = enable ? csr_wdata[0] : Q, with the
-# enable of the other write data bits.
+# Synthesis removed u_csr_front.core_wdata[0] from the base, so the spare flop
+# on clk_csr beside core_we takes its place: D = enable ? csr_wdata[0] : Q, with
+# the enable of the other write data bits. The flop is on the clk_csr tree
+# already, so no clock pin moves.
 set wdata_point [respin_center $we_flop]
 set wdata_flop NULL
 set nearest 1e12
-foreach inst $spare_flops {
+foreach inst $csr_spares {
   set distance [respin_distance [respin_center $inst] $wdata_point]
   if { $distance < $nearest } {
     set nearest $distance
@@ -869,10 +895,17 @@ foreach inst $spare_flops {
   }
 }
 if { $wdata_flop eq "NULL" } {
-  respin_fail "no spare flop left for write data bit 0"
+  respin_fail "the base has no spare flop on clk_csr for write data bit 0"
+}
+if { $nearest > 50.0 } {
+  respin_fail "the clk_csr spare flop [$wdata_flop getName] lies [format %.1f $nearest] um from [$we_flop getName], more than 50 um"
+}
+set leaf_driver [respin_driver [[$wdata_flop findITerm CLK] getNet]]
+if { $tree_built && ($leaf_driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$leaf_driver getInst] getMaster] getName]]) } {
+  respin_fail "spare flop [$wdata_flop getName] is not on a leaf of the clk_csr tree"
 }
 dict lappend used_spares sticky $wdata_flop
-respin_note "  write data bit 0: spare flop [$wdata_flop getName], [format %.1f $nearest] um from [$we_flop getName]"
+respin_note "  write data bit 0: spare flop [$wdata_flop getName], [format %.1f $nearest] um from [$we_flop getName], clocked from [[[$wdata_flop findITerm CLK] getNet] getName]"
 set wdata_point [respin_center $wdata_flop]
 
 # Find the write data capture enable at the D pin of core_we
@@ -895,30 +928,6 @@ foreach candidate [respin_fanin $we_data 4] {
 }
 respin_note "  write data capture enable: [llength $enable_matches] nets[join [lmap match $enable_matches { format { %s%s} [expr { [lindex $match 1] ? "!" : "" }] [[lindex $match 0] getName] }] {}]"
 set capture_b [respin_signal sticky "capture enable inverted" $enable_matches 1 $wdata_point { respin_fail "no write data capture enable found at [$we_flop getName]/D" }]
-
-# Move the flop onto the nearest clk_csr leaf that has room
-set csr_clock NULL
-set nearest 1e12
-foreach item $flops {
-  lassign $item name inst
-  set net [[$inst findITerm CLK] getNet]
-  if { $net eq "NULL" || ($tree_built && [respin_loads $net] >= 8) || [respin_clock_root [$inst findITerm CLK]] ne "clk_csr" } {
-    continue
-  }
-  set distance [respin_distance [respin_net_point $net] $wdata_point]
-  if { $distance < $nearest } {
-    set nearest $distance
-    set csr_clock $net
-  }
-}
-if { $csr_clock eq "NULL" } {
-  respin_fail "no clk_csr leaf has room for another sink"
-}
-respin_connect $wdata_flop CLK $csr_clock
-if { [respin_clock_root [$wdata_flop findITerm CLK]] ne "clk_csr" } {
-  respin_fail "[$wdata_flop getName] does not reach clk_csr through [$csr_clock getName]"
-}
-respin_note "  write data bit 0 clocked from [$csr_clock getName], [respin_loads $csr_clock] sinks"
 
 # D = capture ? csr_wdata[0] : Q
 # The port has no buffer in the base, and no spare is one, so an inverter
@@ -1102,6 +1111,18 @@ proc respin_check_placement { label } {
   respin_note "$label: all [dict size $after] instances keep their master, origin and orientation"
 }
 respin_check_placement "after the netlist changes"
+
+# Check that no clock pin has changed its net
+set moved_clocks {}
+dict for {pin net} [respin_clock_pins $block] {
+  if { ![dict exists $clock_pins_before $pin] || [dict get $clock_pins_before $pin] ne $net } {
+    lappend moved_clocks $pin
+  }
+}
+if { [llength $moved_clocks] > 0 } {
+  respin_fail "[llength $moved_clocks] clock pins changed their net: [lrange $moved_clocks 0 4]"
+}
+respin_note "after the netlist changes: all [dict size $clock_pins_before] clock pins keep their net"
 respin_note "[dict size $touched_nets] nets touched"
 
 #-----------------------------------------------------------------------------

@@ -17,14 +17,12 @@ gds = "build/flow/results/ihp-sg13g2/saloum_det/$variant/saloum_det.gds"
 
 # Metal-only change of the base's routed database
 # Every cell keeps its master and place, and the base layers, fill included,
-# stay as they are. The spare flop for write data bit 0 moves by metal from a
-# clk_core leaf to a clk_csr leaf. The sticky bit's spare flop stays on its
-# clk_core leaf, which is no change of the tree.
+# stay as they are. Both spare flops that the respin uses sit on leaves of their
+# own clock's tree in the base, the sticky bit's on clk_core and write data bit
+# 0's on clk_csr, so no clock pin moves.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/saloum_det/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_g92_flop_0"]
-reason = "the respin's write data bit 0 is a spare flip-flop moved by metal to a clk_csr leaf"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -79,7 +77,7 @@ reason = "four-phase acknowledge level from the core back to the register clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_front.core_addr", "u_csr_front.core_we", "u_csr_front.core_wdata", "spare_g92_flop_0"]
+from = ["u_csr_front.core_addr", "u_csr_front.core_we", "u_csr_front.core_wdata", "spare_csr_flop_0"]
 reason = "held in registers from the start of a request until its acknowledge; the core takes them only once the synchronized request is seen (the spare flop holds write data bit 0)"
 
 [[crossing]]

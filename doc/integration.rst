@@ -308,11 +308,19 @@ Shift at 25 MHz on both clocks.
 The lengths come from each revision's chain report (``scan_chains.txt`` beside the placement reports of the variant), which also gives the order of every chain.
 The shift simulation passed through every chain of both final netlists.
 The second stepping joins the sticky overrun bit to chain 1 after ``u_csr_regs.mismatches[14]`` and the register for write data bit 0 to chain 7 after ``u_csr_front.core_addr[1]``, both by metal.
+The base's spare flip-flops are in no chain, so chain 7 holds 42 flops in the base and 43 in the second stepping.
 
 Spare cells
 -----------
 
-The base holds 762 spare groups and 4 spare scan flip-flops, 3.40% of the standard-cell area, with every logic cell within 42.0 um of a group (R33).
-The second stepping uses 38 of them: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI) (R33).
+The base holds 762 spare groups and five spare scan flip-flops, each with its inputs tied and its output open.
+Four sit in the groups nearest ``coef_unit`` and ``csr_regs`` on leaves of the ``clk_core`` tree.
+The fifth, ``spare_csr_flop_0``, sits beside ``u_csr_front.core_we`` and is clocked by ``clk_csr``, so the tree builder puts it on a ``clk_csr`` leaf.
+The second stepping takes the sticky bit into the ``clk_core`` spare nearest ``u_csr_regs.core_rdata[0]`` and write data bit 0 into ``spare_csr_flop_0``, and moves no clock pin.
+
+R33's base predates ``spare_csr_flop_0``.
+Its spares took 3.40% of the standard-cell area, with every logic cell within 42.0 um of a group, and its respin took write data bit 0 into a ``clk_core`` spare flip-flop whose clock pin it moved by metal to a ``clk_csr`` leaf.
+That respin used 38 spare cells: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI).
 On R31's and R33's bases no net broke the antenna ratio after the change, so the respin's antenna repair used no spare gate; on R22's base it took 8 NAND2 gates, with their outputs open, as gate area on six nets (R19).
-After it, 2 spare flip-flops and the other cells of the 762 groups are left for a later change.
+After the change, three ``clk_core`` spare flip-flops and the other cells of the 762 groups are left for a later change.
+No full build with ``spare_csr_flop_0`` has run yet, so its area share and reach on a routed layout are not yet measured.

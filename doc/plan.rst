@@ -403,6 +403,7 @@ Spare cells take 3% of the standard-cell area, in groups on a grid so that every
 Each group holds inverting gates, an XOR and an AOI or OAI cell.
 A cluster of at least twelve XOR2 and eleven AND2 spares sits within 20 um of the truncation register in ``coef_unit``.
 Groups near ``coef_unit`` and ``csr_regs`` also hold a scan flip-flop whose clock pin is on a leaf of the core tree and whose inputs are tied, so it is in no chain.
+One more spare scan flip-flop sits beside the write enable register of ``csr_front``, clocked by ``clk_csr``, so that a register of the register clock can be added without moving a clock pin.
 
 Second stepping
 ---------------
@@ -417,7 +418,8 @@ The RTL of the second stepping is a patch in ``eco/`` on the frozen RTL and test
 ``make eco-rtl`` applies it to a copy in ``build/eco/`` and writes ``build/eco/design.json``, which names the patched copy, and ``make eco-bench`` runs the testbench on it.
 
 The clear needs bit 0 of the write data, which the base reads nowhere, so synthesis leaves out its register in ``csr_front``.
-The respin builds that register from the second spare flip-flop near ``csr_regs``: its clock pin moves by metal from a ``clk_core`` leaf to a ``clk_csr`` leaf, it takes the capture enable of the other write data bits, and it joins chain 7.
+The respin builds that register from the ``clk_csr`` spare flip-flop beside ``csr_front``'s write enable register, which is on a ``clk_csr`` leaf already.
+It takes the capture enable of the other write data bits and joins chain 7, and no clock pin moves.
 ``csr_wdata[0]`` has no input buffer in the base, and no spare is a buffer, so a spare inverter takes the port.
 
 ``flow/respin.tcl`` makes the change on the base's ``6_final.odb``.

@@ -14,7 +14,11 @@ Test command: `make -j2 ci`
 Release 1.2 is commit 9ea747e, built in one piece by R33: `make signoff THREADS=8 RECORD=1` on a fresh clone, the base from synthesis to the filled GDS with its sign-off and own checks, then the second stepping as a metal-only respin of that base with its own, ending with exit status 0.
 Neither revision is signed off. Both read SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.456 ns on 518 endpoints in the base and -0.456 ns on 516 in the respin, all in the compare-select loop.
 Every other sign-off check passes in both revisions, electrical among them, with no pin over slew, capacitance or fanout at any corner, and every own check passes.
-The commits after 9ea747e change only records, documents and the text of `signoff/pending`.
+The commits after 9ea747e change records, documents and the text of `signoff/pending`, and then add a spare flip-flop on `clk_csr` to the base.
+
+In release 1.2 the base had spare flip-flops on `clk_core` leaves only, so the respin took write data bit 0 into one of them and moved its clock pin by metal to a `clk_csr` leaf, which the respin's `frozen` check had to except from the kept clock tree.
+The spare groups now also place a flip-flop on `clk_csr` beside `u_csr_front.core_we` (`spare_csr_flop_0`), which the tree builder puts on a `clk_csr` leaf, and the respin takes write data bit 0 into it without moving any clock pin.
+No full build has run with it yet, so every figure below is R33's, from the base without it.
 
 R31 (commit d75559e) and R32 (commit 7e5bf32) built the design before the routed repair buffered slow stages, each in one piece: setup -0.703 ns on 576 endpoints, the same figure in both, which shows the build repeating at a fixed thread count.
 Release 1.1 was commit 7ee19d4 (R26) and release 1.0 commit 963f787 (R22 and R24); each missed setup by 1.095 ns and had 59 pins over slew and 20 over capacitance at path B's SRAM pin registers.
@@ -40,12 +44,12 @@ Slack figures are at sign-off, on extracted parasitics.
 | Clock slew at typical | at most 150 ps | 43 ps, no pin over (`clocks`) | 43 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.591 ns against 0.595 ns at an SRAM input, worst load 296.5 fF against 300 fF (`electrical`) | as the base |
 | Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04); 46.8% of the core at the end (`placement`) | as the base |
-| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.40% on the routed layout, farthest logic cell 42.0 um from a group (own check) | 38 spare cells in use, 23 for the rounding and 15 for the sticky bit; the rest as the base (own check) |
-| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 23 spare cells for the rounding, 15 for the sticky bit; all 191,719 instances keep their master, origin and orientation, 83 nets touched (`flow/respin.tcl`); `frozen` met, 0 changes |
+| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.40% on the routed layout, farthest logic cell 42.0 um from a group (own check) | 38 spare cells in use, 23 for the rounding and 15 for the sticky bit and write data bit 0; the rest as the base (own check) |
+| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 23 spare cells for the rounding, 15 for the sticky bit and write data bit 0; all 191,719 instances keep their master, origin and orientation, 83 nets touched (`flow/respin.tcl`); `frozen` met, 0 changes, with the moved spare flip-flop excepted from the kept clock tree |
 | Base layers of the two revisions | identical through Cont | | identical: Activ, GatPoly, NWell, pSD and Cont, drawing and filler (`make respin-xor`) |
 | Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7; every chain shifts on the final netlist (own check) | chain 1 with 683 flops, chain 7 with 43; every chain shifts on the final netlist |
 | Four-state reset simulation | no control output unknown after reset | passes on the final netlist (own check) | passes |
-| Clock tree | leaf clusters of at most 8, R7 | passes; `clk_core` skew 0.820 ns at slow, insertion 1.695 to 2.514 ns; the compare-select loop's 696 registers 0.287 ns (own check, global-route parasitics, so estimates) | passes with the used spare flops accepted on either clock's leaf |
+| Clock tree | leaf clusters of at most 8, R7 | passes; `clk_core` skew 0.820 ns at slow, insertion 1.695 to 2.514 ns; the compare-select loop's 696 registers 0.287 ns (own check, global-route parasitics, so estimates) | passes, with the check then accepting the moved spare flip-flop on a `clk_csr` leaf |
 | Global route | no overflow | 0 | no new overflow (incremental) |
 | Routing, antennas | clean | router 0 violations, no opens or shorts; antennas pass (`routing`, `antenna`) | router 0 violations; antennas pass with no repair (`routing`, `antenna`) |
 | DRC, LVS | clean | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`). The kit's full deck with its extra rules, on three windows of this GDS, finds nothing in the fill seam or the corner and only the kit SRAM's own off-grid pin shapes in the third (open items) | as the base |

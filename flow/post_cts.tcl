@@ -93,6 +93,10 @@ source [file join $::env(SALOUM_FLOW) corner_rc.tcl]
 saloum_corner_rc
 estimate_parasitics -placement
 
+# Balance the compare-select loop's sub-tree against the rest of clk_core
+source [file join $::env(SALOUM_FLOW) loop_clock_balance.tcl]
+saloum_loop_clock_balance
+
 # Repair setup, then hold, then legalize
 # This is the flow's only hold repair (see global_route.tcl). A margin of
 # 0.3 ns here had 7,799 endpoints to repair and grew the area by 5.2% before

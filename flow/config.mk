@@ -114,7 +114,15 @@ export PDN_TCL = $(SALOUM_FLOW)/pdn.tcl
 # Placement
 #-----------------------------------------------------------------------------
 
-export PLACE_DENSITY ?= 0.55
+# Place the cells at 70% density
+# At 55% the compare-select loop's 17,720 cells and 672 registers spread over
+# 828 by 831 um (5% to 95%) of the lower arm, and the butterfly's wires between
+# its eight states lay on every failing path. At 70% they spread over 612 by
+# 797 um, and the repair at global route ended at -0.580 ns against -0.872 ns
+# with the loop's own clock sub-tree (R34). Global routing then used 20% of the
+# tracks, so the denser cells route as easily. At 80% the repair ended at
+# -0.674 ns.
+export PLACE_DENSITY ?= 0.70
 
 # Hold the registers at the SRAM pins in the channels while the rest is placed
 export PRE_GLOBAL_PLACE_TCL = $(SALOUM_FLOW)/pre_global_place.tcl

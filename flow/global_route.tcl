@@ -37,21 +37,6 @@ saloum_grt_stamp "repair_design"
 repair_design_helper
 saloum_grt_stamp "repair_timing -setup"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 {*}$footprint -verbose
-source [file join $::env(SALOUM_FLOW) rebuffer_chains.tcl]
-saloum_grt_stamp "remove rebuffer chains"
-estimate_parasitics -placement
-if { [saloum_remove_rebuffer_chains] } {
-    # Route again before the second repair
-    # Removing a chain joins nets whose global routes lie in pieces, and the
-    # incremental update of their parasitics then stopped with GRT-0267.
-    saloum_grt_stamp "global route after the chain removal"
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_second_route.rpt
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_buffering -max_passes 500 {*}$footprint -verbose
-} else {
-    estimate_parasitics -global_routing
-}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

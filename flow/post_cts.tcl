@@ -106,13 +106,6 @@ if { [info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) }
     set footprint -match_cell_footprint
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$footprint -verbose
-
-# Take out the repair's buffer chains and repair again without buffering
-source [file join $::env(SALOUM_FLOW) rebuffer_chains.tcl]
-if { [saloum_remove_rebuffer_chains] } {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_buffering -max_passes 500 {*}$footprint -verbose
-}
 repair_timing -hold -hold_margin $::env(SALOUM_CTS_HOLD_MARGIN) {*}$footprint -verbose
 detailed_placement
 check_placement -verbose

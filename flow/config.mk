@@ -176,6 +176,8 @@ export SALOUM_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 export SALOUM_ROUTE_SETUP_MARGIN ?= 0.05
 export SALOUM_ROUTE_REPAIR_TNS ?= 0
 export SALOUM_ROUTE_HOLD_MARGIN ?= 0.05
+# Rounds of setup repair from the repaired routes' own extraction
+export SALOUM_ROUTE_TIMING_ROUNDS ?= 2
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

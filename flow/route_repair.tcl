@@ -4,7 +4,8 @@
 # extracts the routed wires as the sign-off does, repairs design rules, setup
 # and hold on those parasitics, legalizes only the cells that the repair added
 # or resized, routes the nets that changed again, and extracts once more. It
-# then buffers the drivers that this extraction finds over their slew or
+# then repairs setup again from that extraction (SALOUM_ROUTE_TIMING_ROUNDS),
+# buffers the drivers that the last extraction finds over their slew or
 # capacitance limits, in at most two rounds, each routed and extracted again,
 # and reports what is left.
 #
@@ -219,38 +220,42 @@ set route_buffers [saloum_rr_buffer_drivers $route_buffer_cell route_repair_buff
 # next worst path can hold other such drivers: on a copy of R31's routed
 # database a first pass put 40 buffers and took the estimate from -0.703 to
 # -0.487 ns, and a second found 4 more.
-set stage_buffers 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set slow_stages [saloum_rr_slow_stage_drivers]
-    set inserted 0
-    dict for {name info} $slow_stages {
-        set pin [sta::find_pin $name]
-        if { $pin eq "NULL" } {
-            error "route_repair.tcl: cannot find the pin $name of a slow stage"
+proc saloum_rr_buffer_slow_stages { buffer_cell buffer_name } {
+    set block [ord::get_db_block]
+    set buffers {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set slow_stages [saloum_rr_slow_stage_drivers]
+        set inserted 0
+        dict for {name info} $slow_stages {
+            set pin [sta::find_pin $name]
+            if { $pin eq "NULL" } {
+                error "route_repair.tcl: cannot find the pin $name of a slow stage"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set db_net [$iterm getNet]
+            if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
+                saloum_rr_stamp "skipped $name: [$db_net getSigType] net, or dont_touch"
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set buffer [insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $buffer_cell \
+                -location [list $x $y] -buffer_name $buffer_name]
+            lappend buffers [get_full_name $buffer]
+            incr inserted
+            saloum_rr_stamp "[get_full_name $buffer] at $name, [lindex $info 0], [lindex $info 1] pF, [lindex $info 2] ns"
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        set db_net [$iterm getNet]
-        if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
-            saloum_rr_stamp "skipped $name: [$db_net getSigType] net, or dont_touch"
-            continue
+        saloum_rr_stamp "slow-stage pass $pass: $inserted $buffer_cell at weak drivers on failing paths"
+        report_worst_slack -max -digits 3
+        if { $inserted == 0 } {
+            break
         }
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set buffer [insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $route_buffer_cell \
-            -location [list $x $y] -buffer_name route_stage_buffer]
-        lappend route_buffers [get_full_name $buffer]
-        incr inserted
-        saloum_rr_stamp "[get_full_name $buffer] at $name, [lindex $info 0], [lindex $info 1] pF, [lindex $info 2] ns"
     }
-    incr stage_buffers $inserted
-    saloum_rr_stamp "slow-stage pass $pass: $inserted $route_buffer_cell at weak drivers on failing paths"
-    report_worst_slack -max -digits 3
-    if { $inserted == 0 } {
-        break
-    }
+    saloum_rr_stamp "[llength $buffers] $buffer_cell at weak drivers of slow stages on failing paths"
+    return $buffers
 }
-saloum_rr_stamp "$stage_buffers $route_buffer_cell at weak drivers of slow stages on failing paths"
+lappend route_buffers {*}[saloum_rr_buffer_slow_stages $route_buffer_cell route_stage_buffer]
 
 # Keep the new buffers through the timing repair
 # The buffered nets now have placement estimates, on which repair_timing would
@@ -407,6 +412,46 @@ write_db $rr_dir/5_2_route_repair.odb
 estimate_parasitics -placement
 saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
 saloum_rr_report "repaired and routed"
+
+# Repair setup again from the routed repair's own extraction
+# The changed nets' placement estimates run short: R33's repair read -0.337 ns
+# on them and -0.465 ns once its routes were extracted. Each round starts from
+# the last extraction, buffers the slow stages, repairs, routes the changed
+# nets and extracts again. On a copy of R33's routed database one round took
+# the extraction from -0.430 to -0.309 ns in 10 minutes (R36).
+for {set round 1} {$round <= $::env(SALOUM_ROUTE_TIMING_ROUNDS)} {incr round} {
+    set worst [sta::worst_slack -max]
+    if { $worst >= 0 } {
+        saloum_rr_stamp "timing round $round: setup met ([format %.3f $worst] ns)"
+        break
+    }
+    set before [saloum_rr_signatures]
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "PLACED" } {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    lappend route_buffers {*}[saloum_rr_buffer_slow_stages $route_buffer_cell route_round${round}_buffer]
+    if { [llength $route_buffers] > 0 } {
+        set_dont_touch [get_cells $route_buffers]
+    }
+    saloum_rr_stamp "timing round $round: repair_timing -setup"
+    repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) \
+        -repair_tns $::env(SALOUM_ROUTE_REPAIR_TNS) {*}$footprint -verbose
+    repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose
+    if { [llength $route_buffers] > 0 } {
+        unset_dont_touch [get_cells $route_buffers]
+    }
+    saloum_rr_report "timing round $round, changed nets estimated"
+    saloum_rr_legalize $before
+    saloum_rr_unroute_changed $before
+    saloum_rr_route $drt_args
+    write_db $rr_dir/5_2_route_repair.odb
+    estimate_parasitics -placement
+    saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
+    saloum_rr_report "timing round $round, routed"
+}
 
 # Buffer the drivers that still violate after the incremental route
 # The route of a changed net can run longer than its placement estimate: R30

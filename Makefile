@@ -276,7 +276,7 @@ clean-respin:
 # Sign-off
 #-----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run own-checks final-scan-shift netlist-reset clock-tree final-scan-spares \
+.PHONY: loop-path signoff signoff-run own-checks final-scan-shift netlist-reset clock-tree final-scan-spares \
         layer-density power-sources
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
@@ -322,6 +322,14 @@ clock-tree:
 	TREE_ODB=$(FINAL_ODB) TREE_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    openroad -no_init -exit -threads $(THREADS) -log $(FLOW_RESULTS)/clock_tree_check.log \
 	    scripts/clock_tree_check.tcl
+
+# Report the worst compare-select loop path of a stage's database: its clocks,
+# stages and wire (the final database with its extraction, others with estimates)
+LOOP_STAGE ?= 6_final
+loop-path:
+	LOOP_ODB=$(FLOW_RESULTS)/$(LOOP_STAGE).odb LOOP_WORK=build/loop_path/$(FLOW_VARIANT)-$(LOOP_STAGE) \
+	    $(if $(filter 6_final,$(LOOP_STAGE)),LOOP_SPEF=$(FLOW_RESULTS)/6_final.spef) \
+	    openroad -no_init -exit -threads $(THREADS) scripts/loop_path.tcl
 
 # Hold the final database to the scan and spare targets
 # SCAN_SPARES_IN_USE=1 accepts spares that a respin has put to use.

@@ -155,11 +155,13 @@ if {[catch {
         error "set TREE_SPEF or the two corner files, not both"
     }
 
-    # Read both corners' libraries
+    # Read both corners' libraries as the flow and the sign-off read them: the
+    # cells from the flow's platform, the SRAMs from the kit
     set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+    set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
     define_corners slow fast
     foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-        set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+        set libraries [list $platform/lib/sg13g2_stdcell_$cells.lib]
         foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
             lappend libraries $kit/sg13g2_sram/lib/${sram}_$macros.lib
         }

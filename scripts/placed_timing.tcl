@@ -1,10 +1,12 @@
 # Placed timing by unit
 
 # Load the placed database at the slow corner
+# The cells' Liberty is the flow's platform copy, which the sign-off reads too.
 set database $::env(TIMING_DB)
 set report $::env(TIMING_REPORT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }

@@ -40,6 +40,22 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 {*}$
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Take out any delay line that this repair strung, and repair again
+source [file join $::env(SALOUM_FLOW) rebuffer_chains.tcl]
+# The removal leaves routes with open segments (GRT-0267 in R34), so the
+# design is routed again before its parasitics are read.
+if { [saloum_remove_delay_lines] } {
+    saloum_grt_stamp "global route after the delay lines' removal"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_delay_lines.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    saloum_grt_stamp "repair_timing -setup after the delay lines' removal"
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 {*}$footprint -verbose
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
 # Legalize the buffers and the resized cells, and connect their supplies
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -106,9 +106,22 @@ if { [info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) }
     set footprint -match_cell_footprint
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$footprint -verbose
+
+# Take out the repair's delay lines and repair setup once more
+source [file join $::env(SALOUM_FLOW) rebuffer_chains.tcl]
+if { [saloum_remove_delay_lines] } {
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 3
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$footprint -verbose
+    saloum_remove_delay_lines
+    estimate_parasitics -placement
+}
+report_worst_slack -max -digits 3
 repair_timing -hold -hold_margin $::env(SALOUM_CTS_HOLD_MARGIN) {*}$footprint -verbose
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
 
 # Connect the supplies of the clock and repair buffers
 global_connect

@@ -74,3 +74,92 @@ proc saloum_remove_rebuffer_chains { {minimum 3} {endpoints 20} } {
     puts "rebuffer_chains: removed [llength $names] buffers in runs of $minimum or more on the worst paths, kept $skipped in runs elsewhere"
     return [llength $names]
 }
+
+# Remove the rebuffer runs that are delay lines rather than buffered wires
+# After R37's tree a run of 24 sg13g2_buf_1, each driving only the next and all
+# inside 67 um, put 3 ns on the compare-select loop's worst path, and four more
+# runs of 4 to 10 lay alike; neither the repair after the tree nor the one at
+# global route took them out. On a copy of that tree's database, removing the
+# 47 buffers of these five runs took the worst slack from -0.511 to -0.168 ns
+# on placement parasitics, and a second setup repair took it to -0.056 ns
+# (-0.106 ns after legalization). A run of MINIMUM or more rebuffer cells, each
+# driving only the next, counts as a delay line when its cells' box is under
+# SPAN um (half width plus half height) for each cell: a buffered wire spaces its
+# repeaters one or two hundred um apart.
+proc saloum_remove_delay_lines { {minimum 4} {span 20} } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set names {}
+    set kept 0
+    foreach inst [$block getInsts] {
+        if { ![string match rebuffer* [$inst getName]] } {
+            continue
+        }
+
+        # Start each run at a rebuffer cell that no rebuffer cell of fanout 1 drives
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if { $driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] } {
+            set loads 0
+            foreach iterm [$input getITerms] {
+                if { [$iterm isInputSignal] } {
+                    incr loads
+                }
+            }
+            if { $loads == 1 } {
+                continue
+            }
+        }
+
+        # Follow the run while each cell drives one rebuffer cell alone
+        set run [list $inst]
+        set current $inst
+        while { 1 } {
+            set loads {}
+            foreach iterm [[[$current findITerm X] getNet] getITerms] {
+                if { [$iterm isInputSignal] } {
+                    lappend loads $iterm
+                }
+            }
+            if { [llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]] } {
+                break
+            }
+            set current [[lindex $loads 0] getInst]
+            lappend run $current
+        }
+        if { [llength $run] < $minimum } {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach cell $run {
+            lassign [$cell getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set box [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+        if { $box / [llength $run] < $span } {
+            puts [format "rebuffer_chains: delay line of %d cells from %s inside %.0f um" \
+                [llength $run] [[lindex $run 0] getName] $box]
+            foreach cell $run {
+                lappend names [$cell getName]
+            }
+        } else {
+            incr kept [llength $run]
+        }
+    }
+
+    # Name the buffers, since remove_buffers without names strips every buffer
+    if { [llength $names] } {
+        remove_buffers {*}$names
+    }
+    set removed 0
+    foreach name $names {
+        if { [$block findInst $name] eq "NULL" } {
+            incr removed
+        }
+    }
+    puts "rebuffer_chains: removed $removed of [llength $names] buffers in delay lines, kept $kept in spaced runs of $minimum or more"
+    return $removed
+}

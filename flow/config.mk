@@ -177,7 +177,10 @@ export SALOUM_ROUTE_SETUP_MARGIN ?= 0.05
 export SALOUM_ROUTE_REPAIR_TNS ?= 0
 export SALOUM_ROUTE_HOLD_MARGIN ?= 0.05
 # Rounds of setup repair from the repaired routes' own extraction
-export SALOUM_ROUTE_TIMING_ROUNDS ?= 2
+# The rounds stop once setup is met. On a copy of R33's routed database one
+# round took the extraction from -0.430 to -0.309 ns in 10 minutes (R36); four
+# rounds give the slow stages that each round's routes uncover their own repair.
+export SALOUM_ROUTE_TIMING_ROUNDS ?= 4
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

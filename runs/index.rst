@@ -1,6 +1,6 @@
 Saloum-DET runs
 ===============
-Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, R27 the routed repair stage alone on copies of R22's routed database, R28 the tree and global-route stages alone on a copy of R29's placed database, and R34 variants of the placement, tree and global-route stages on copies of R33's synthesis and floorplan.
+Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, R27 the routed repair stage alone on copies of R22's routed database, R28 the tree and global-route stages alone on a copy of R29's placed database, and R34 variants of the placement, tree and global-route stages on copies of R33's synthesis and floorplan, and R36 the routed repair stage alone on a copy of R33's routed database.
 R07 ran the flow of commit ca11fe3 on the frozen RTL of commit 86d1456.
 R22 ran the flow of commits 43aecf9 to a87776d, resumed at the stage that each fix changed, as its record lists.
 R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f; R30 to R33 ran it in one piece on their commits.
@@ -331,3 +331,13 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - 0
      - not run
      - 1,548,683 (design)
+   * - R36
+     - the routed repair with one timing round, fill stage alone on a copy of R33's routed database
+     - 86d1456
+     - routed repair (extraction after the round)
+     - -0.311 (flow's extraction)
+     - -62.3
+     - +0.048 (slow)
+     - 0
+     - not run
+     - not read

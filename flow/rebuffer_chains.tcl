@@ -8,7 +8,7 @@
 # Runs elsewhere are the repair's own buffering of long wires: removing all 99
 # runs after the tree of a placement at density 0.80 took the repair from -0.193
 # to -0.587 ns (R34), so only runs on the 20 worst failing endpoints' paths go.
-proc saloum_remove_rebuffer_chains { {minimum 3} {endpoints 20} } {
+proc saloum_remove_rebuffer_chains { {minimum 3} {endpoints 20} {method remove_buffers} } {
     set block [ord::get_db_block]
     set critical [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 -slack_max 0] {
@@ -68,11 +68,68 @@ proc saloum_remove_rebuffer_chains { {minimum 3} {endpoints 20} } {
     }
 
     # Name the buffers, since remove_buffers without names strips every buffer
-    if { [llength $names] } {
+    if { [llength $names] && $method eq "merge" } {
+        set names [saloum_merge_out_buffers $names]
+    } elseif { [llength $names] } {
         remove_buffers {*}$names
     }
     puts "rebuffer_chains: removed [llength $names] buffers in runs of $minimum or more on the worst paths, kept $skipped in runs elsewhere"
     return [llength $names]
+}
+
+# Remove buffers by joining each one's input and output nets into a new net
+# remove_buffers keeps one of the two nets and moves the other's pins onto it.
+# Under an incremental global route (global_route -start_incremental, as in the
+# routed repair) that stopped R37's routed repair with GRT-0703: the kept net's
+# route reaches none of its new pins. A new net has no route, so the incremental
+# router routes it afresh at -end_incremental. A buffer on a port's net, or one
+# that is not a buffer, is left alone. Returns the names of the removed buffers.
+proc saloum_merge_out_buffers { names } {
+    set block [ord::get_db_block]
+    set removed {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if { $inst eq "NULL" } {
+            continue
+        }
+        set master [$inst getMaster]
+        set input [$inst findITerm A]
+        set output [$inst findITerm X]
+        if { ![string match sg13g2_buf_* [$master getName]] || $input eq "NULL" || $output eq "NULL" } {
+            puts "rebuffer_chains: $name is not a buffer and stays"
+            continue
+        }
+        set in_net [$input getNet]
+        set out_net [$output getNet]
+        if { $in_net eq "NULL" || $out_net eq "NULL"
+             || [llength [$in_net getBTerms]] || [llength [$out_net getBTerms]] } {
+            puts "rebuffer_chains: $name drives or takes a port's net and stays"
+            continue
+        }
+        set net_name "[$in_net getName]_join[$inst getId]"
+        while { [$block findNet $net_name] ne "NULL" || [$block findInst $net_name] ne "NULL" } {
+            append net_name _
+        }
+        set joined [odb::dbNet_create $block $net_name]
+        $joined setSigType [$in_net getSigType]
+        foreach net [list $in_net $out_net] {
+            foreach iterm [$net getITerms] {
+                if { [$iterm getInst] eq $inst } {
+                    continue
+                }
+                $iterm disconnect
+                $iterm connect $joined
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $in_net
+        odb::dbNet_destroy $out_net
+        lappend removed $name
+    }
+    if { [llength $removed] != [llength $names] } {
+        puts "rebuffer_chains: removed [llength $removed] of [llength $names] buffers"
+    }
+    return $removed
 }
 
 # Remove the rebuffer runs that are delay lines rather than buffered wires

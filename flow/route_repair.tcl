@@ -267,8 +267,10 @@ if { [llength $route_buffers] > 0 } {
 saloum_rr_stamp "repair_timing -setup"
 repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) \
     -repair_tns $::env(SALOUM_ROUTE_REPAIR_TNS) {*}$footprint -verbose
+# The runs go by joining nets (saloum_merge_out_buffers): remove_buffers under
+# the incremental global route stopped R37's repair with GRT-0703.
 source $::env(SALOUM_FLOW)/rebuffer_chains.tcl
-if { [saloum_remove_rebuffer_chains] } {
+if { [saloum_remove_rebuffer_chains 3 20 merge] } {
     repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) -repair_tns 0 -skip_buffering -max_passes 500 {*}$footprint -verbose
 }
 saloum_rr_stamp "repair_timing -hold"

@@ -11,7 +11,9 @@
 #   - each stage of the data path with its cell, its place and its delay, and
 #     the wire: the net delay at each input pin and the distance from the
 #     driver's pin to the next cell's pin;
-#   - a summary line of cell delay, net delay and wire length.
+#   - a summary line of cell delay, net delay and wire length;
+#   - the worst setup (slow) and hold (fast) slack of the paths from bm_unit and
+#     coef_unit into the loop and from the loop into surv_mem.
 # An unread report line, a path outside the pattern or a missing section stops
 # the script with an error, so that a figure is never left out.
 
@@ -157,10 +159,11 @@ foreach line $lines {
     }
     set words [regexp -inline -all {\S+} $line]
     set mark [lsearch -regexp $words {^[v^]$}]
-    if {$mark < 2 || [llength $words] < $mark + 3} {
+    if {$mark < 1 || [llength $words] < $mark + 3} {
         continue
     }
-    set increment [lindex $words [expr {$mark - 2}]]
+    # A pin after the uncertainty line shows its arrival alone
+    set increment [expr {$mark >= 2 ? [lindex $words [expr {$mark - 2}]] : 0.0}]
     set arrival [lindex $words [expr {$mark - 1}]]
     set pin [lindex $words [expr {$mark + 1}]]
     set cell [string trim [lindex $words [expr {$mark + 2}]] ()]
@@ -276,4 +279,29 @@ foreach entry $data {
 }
 say [format "data: %d pins, cell delay %.3f ns, net delay %.3f ns, wire %.0f um from pin to pin (Manhattan)" \
     [llength $data] $cell_delay $net_delay $length]
+
+# Paths into and out of the loop: the branch metrics and the feedback table
+# into it, the decision word out of it into the survivor memory
+# Setup at the slow corner, hold at the fast corner.
+foreach {name from_pattern to_pattern} [setting LOOP_NEIGHBOURS {
+        "bm_unit into the loop" u_bm* loop
+        "coef_unit into the loop" u_coef* loop
+        "the loop into surv_mem" loop u_surv*}] {
+    set from [expr {$from_pattern eq "loop" ? $clock_pins : [get_pins -quiet $from_pattern/CLK]}]
+    set to [expr {$to_pattern eq "loop" ? $data_pins : [get_cells -quiet $to_pattern]}]
+    if {[llength $from] == 0 || [llength $to] == 0} {
+        error "no pins for the paths of $name ($from_pattern to $to_pattern)"
+    }
+    set figures {}
+    foreach {kind corner} {max slow min fast} {
+        set paths [find_timing_paths -path_delay $kind -corner $corner -from $from -to $to -group_path_count 1]
+        if {![llength $paths]} {
+            error "no timed path for $name at $corner"
+        }
+        set path [lindex $paths 0]
+        lappend figures [format "%s %.3f ns at %s (%s)" [expr {$kind eq "max" ? "setup" : "hold"}] \
+            [sta::time_sta_ui [$path slack]] $corner [get_full_name [$path pin]]]
+    }
+    say "$name: [join $figures {; }]"
+}
 say "full report: $report"

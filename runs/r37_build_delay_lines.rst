@@ -4,7 +4,7 @@ R37 Full build of commit 2151a40, stopped in the routed repair
 ``make signoff THREADS=8 RECORD=1`` on a fresh clone of commit 2151a40 ran from 05:04 and stopped at 07:03 in the routed repair (``flow/route_repair.tcl``) with ``GRT-0703``, so no GDS, sign-off or respin came of it.
 Commit 2151a40 builds R34's combination (placement density 0.70, the compare-select loop's own clock sub-tree, balanced), the spare flip-flop on ``clk_csr`` and the routed repair's timing rounds in one piece for the first time.
 R35, a build of commit e80caef, was stopped by the machine in its routed repair; its figures up to global route equal R37's.
-The figures below are the flow's own and those of ``scripts/loop_path.tcl`` (commit 1da892b) on R37's databases; all but the routed extraction are estimates.
+The figures below are the flow's own and those of ``scripts/loop_path.tcl`` (commit 965a231) on R37's databases; all but the routed extraction are estimates.
 
 Placement and spares
 --------------------

@@ -78,7 +78,7 @@ Slack figures are at sign-off, on extracted parasitics.
 | `eco/` | the second stepping's RTL and testbench change, as a patch |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | the project's own checks of the placed and final design, base fill, feed points, the placed timing report, the layout picture, the hand-off views and the pin tables |
+| `scripts/` | the project's own checks of the placed and final design, base fill, feed points, the placed timing report, the loop path report, the layout picture, the hand-off views and the pin tables |
 | `signoff/` | sign-off configuration, the locked limits, the supply feed points and the open items |
 | `doc/` | specification, interface, review table, integration notes, model results |
 | `runs/` | table and records of the implementation runs |
@@ -102,6 +102,7 @@ CI installs Icarus Verilog and Verilator from apt and NumPy from PyPI when they 
 | `make respin-signoff`, `make respin-checks` | `signoff run signoff/saloum_det_respin.toml`, and the base-layer XOR with the project's own checks on the respin |
 | `make place`, `make detail-place`, `make cts`, `make route`, `make final`, `make gds` | the flow stage by stage into `build/flow` |
 | `make image` | draws `doc/layout.png` from the final database (`IMAGE_STAGE=3_place` for the placed one) |
+| `make loop-path` | the worst compare-select loop path of a stage's database (`LOOP_STAGE`, `6_final` with its extraction by default): its launch and capture clocks, common point and reconvergence credit, each stage with its place and delay, the wire, and the worst setup and hold of the paths into and out of the loop (`scripts/loop_path.tcl`) |
 | `make scan-shift` | shifts a pattern through every scan chain of the legalized netlist in Icarus |
 | `make -j2 handoff` | writes the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) into `build/handoff/VARIANT` and reads them back; `HANDOFF_RESULTS` and `HANDOFF_OUT` point it at another database and folder (integration notes, section Views) |
 | `make pin-table` | regenerates the pin tables of the integration notes from the routed database |

@@ -313,7 +313,7 @@ The base's spare flip-flops are in no chain, so chain 7 holds 42 flops in the ba
 Spare cells
 -----------
 
-The base holds 762 spare groups and five spare scan flip-flops, each with its inputs tied and its output open.
+The base holds 763 spare groups (R37 and R39, whose placements are the same; R33 had 762) and five spare scan flip-flops, each with its inputs tied and its output open.
 Four sit in the groups nearest ``coef_unit`` and ``csr_regs`` on leaves of the ``clk_core`` tree.
 The fifth, ``spare_csr_flop_0``, sits beside ``u_csr_front.core_we`` and is clocked by ``clk_csr``, so the tree builder puts it on a ``clk_csr`` leaf.
 The second stepping takes the sticky bit into the ``clk_core`` spare nearest ``u_csr_regs.core_rdata[0]`` and write data bit 0 into ``spare_csr_flop_0``, and moves no clock pin.
@@ -323,4 +323,5 @@ Its spares took 3.40% of the standard-cell area, with every logic cell within 42
 That respin used 38 spare cells: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI).
 On R31's and R33's bases no net broke the antenna ratio after the change, so the respin's antenna repair used no spare gate; on R22's base it took 8 NAND2 gates, with their outputs open, as gate area on six nets (R19).
 After the change, three ``clk_core`` spare flip-flops and the other cells of the 762 groups are left for a later change.
-No full build with ``spare_csr_flop_0`` has run yet, so its area share and reach on a routed layout are not yet measured.
+R37 and R39 placed ``spare_csr_flop_0`` 0.1 um from ``u_csr_front.core_we``; the spare step's own figures there were 3.81% of the standard-cell area, with every logic cell within 39.8 um of a group point.
+Neither build reached a final database, so the own spare check on a routed layout with ``spare_csr_flop_0``, and a respin that uses it, have not run in a full build.

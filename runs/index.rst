@@ -371,3 +371,23 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
      - not read
      - not read
      - not read
+   * - R39
+     - base, one ``make signoff`` with the delay lines removed after the tree and at global route and four routed timing rounds; stopped in the routed repair's third round, whose extractions grew worse
+     - db20add
+     - routed repair (stopped)
+     - -1.218 (routed, extracted, before the repair); -3.268 (after round 2)
+     - -61.5; -51.8
+     - +0.048 (slow, after round 2)
+     - 0
+     - 0 (detailed route)
+     - not read
+   * - R40
+     - R39 with the routed repair's runs removed by joining nets, started beside it; stopped in the detailed route
+     - 7262316
+     - detailed route (stopped)
+     - -0.102 (after the tree, as R39)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

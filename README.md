@@ -14,11 +14,14 @@ Test command: `make -j2 ci`
 Release 1.2 is commit 9ea747e, built in one piece by R33: `make signoff THREADS=8 RECORD=1` on a fresh clone, the base from synthesis to the filled GDS with its sign-off and own checks, then the second stepping as a metal-only respin of that base with its own, ending with exit status 0.
 Neither revision is signed off. Both read SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.456 ns on 518 endpoints in the base and -0.456 ns on 516 in the respin, all in the compare-select loop.
 Every other sign-off check passes in both revisions, electrical among them, with no pin over slew, capacitance or fanout at any corner, and every own check passes.
-The commits after 9ea747e change records, documents and the text of `signoff/pending`, and then add a spare flip-flop on `clk_csr` to the base.
+The commits after 9ea747e change records, documents and the text of `signoff/pending`, add a spare flip-flop on `clk_csr` to the base, and change the flow for the compare-select loop: placement at density 0.70, a clock sub-tree of the loop's own balanced against the rest of `clk_core` (R34), the removal of the setup repair's delay lines after the tree and at global route (R37), and rounds of routed repair from the repair's own extraction (R36).
+Two one-piece builds of these commits, R37 (commit 2151a40) and R39 (commit db20add), stopped in the routed repair, so no build after R33 has reached the sign-off, and release 1.2 stays the latest.
+R37 stopped with `GRT-0703` when `remove_buffers` ran under the incremental global route (commit 7262316 joins nets instead); R39 was stopped when its routed repair's rounds left the extraction worse each time (-1.910, -2.409, -3.268 ns), on a survivor-memory path whose new buffers legalization had moved across a bank.
+R40 (commit 7262316) was stopped in its detailed route to free the machine for R39.
 
 In release 1.2 the base had spare flip-flops on `clk_core` leaves only, so the respin took write data bit 0 into one of them and moved its clock pin by metal to a `clk_csr` leaf, which the respin's `frozen` check had to except from the kept clock tree.
 The spare groups now also place a flip-flop on `clk_csr` beside `u_csr_front.core_we` (`spare_csr_flop_0`), which the tree builder puts on a `clk_csr` leaf, and the respin takes write data bit 0 into it without moving any clock pin.
-No full build has run with it yet, so every figure below is R33's, from the base without it.
+No full build with it has reached a final database (R37 and R39 placed it 0.1 um from that register), so every figure below is R33's, from the base without it.
 
 R31 (commit d75559e) and R32 (commit 7e5bf32) built the design before the routed repair buffered slow stages, each in one piece: setup -0.703 ns on 576 endpoints, the same figure in both, which shows the build repeating at a fixed thread count.
 Release 1.1 was commit 7ee19d4 (R26) and release 1.0 commit 963f787 (R22 and R24); each missed setup by 1.095 ns and had 59 pins over slew and 20 over capacitance at path B's SRAM pin registers.

@@ -176,6 +176,9 @@ export SALOUM_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 export SALOUM_ROUTE_SETUP_MARGIN ?= 0.05
 export SALOUM_ROUTE_REPAIR_TNS ?= 0
 export SALOUM_ROUTE_HOLD_MARGIN ?= 0.05
+# The routed repair's new setup buffers that legalization moves farther than
+# this (um) from where the repair put them are taken out again before routing
+export SALOUM_ROUTE_BUFFER_REACH ?= 50
 # Rounds of setup repair from the repaired routes' own extraction
 # The rounds stop once setup is met. On a copy of R33's routed database one
 # round took the extraction from -0.430 to -0.309 ns in 10 minutes (R36); four

@@ -62,6 +62,19 @@ source [file join $::env(SALOUM_FLOW) corner_rc.tcl]
 
 set block [ord::get_db_block]
 set rr_dir $::env(RESULTS_DIR)
+source $::env(SALOUM_FLOW)/rebuffer_chains.tcl
+
+# The names among these that are still instances (the repair may take buffers out)
+proc saloum_rr_existing { names } {
+    set block [ord::get_db_block]
+    set existing {}
+    foreach name $names {
+        if { [$block findInst $name] ne "NULL" } {
+            lappend existing $name
+        }
+    }
+    return $existing
+}
 
 # Rename nets that share a name with an instance
 # A Verilog netlist cannot hold both, and R22's tree gave its leaf buffers'
@@ -260,8 +273,8 @@ lappend route_buffers {*}[saloum_rr_buffer_slow_stages $route_buffer_cell route_
 # Keep the new buffers through the timing repair
 # The buffered nets now have placement estimates, on which repair_timing would
 # find the buffers needless and remove them.
-if { [llength $route_buffers] > 0 } {
-    set_dont_touch [get_cells $route_buffers]
+if { [llength [saloum_rr_existing $route_buffers]] > 0 } {
+    set_dont_touch [get_cells [saloum_rr_existing $route_buffers]]
 }
 
 saloum_rr_stamp "repair_timing -setup"
@@ -269,14 +282,13 @@ repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) \
     -repair_tns $::env(SALOUM_ROUTE_REPAIR_TNS) {*}$footprint -verbose
 # The runs go by joining nets (saloum_merge_out_buffers): remove_buffers under
 # the incremental global route stopped R37's repair with GRT-0703.
-source $::env(SALOUM_FLOW)/rebuffer_chains.tcl
 if { [saloum_remove_rebuffer_chains 3 20 merge] } {
     repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) -repair_tns 0 -skip_buffering -max_passes 500 {*}$footprint -verbose
 }
 saloum_rr_stamp "repair_timing -hold"
 repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose
-if { [llength $route_buffers] > 0 } {
-    unset_dont_touch [get_cells $route_buffers]
+if { [llength [saloum_rr_existing $route_buffers]] > 0 } {
+    unset_dont_touch [get_cells [saloum_rr_existing $route_buffers]]
 }
 saloum_rr_report "repaired, changed nets estimated"
 
@@ -298,9 +310,46 @@ proc saloum_rr_legalize { before } {
             $inst setPlacementStatus PLACED
         }
     }
+    # Where the setup repair put its new buffers, before legalization
+    # Those at drivers over slew or load are left out of this.
+    set placed_at [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if { [dict exists $before $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+             || ![regexp {^(route_stage_buffer|route_round[0-9]+_buffer|rebuffer|split)} $name] } {
+            continue
+        }
+        dict set placed_at $name [$inst getLocation]
+    }
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     check_placement -verbose
+
+    # Take out the new buffers that legalization moved far from where the repair
+    # estimated them
+    # In R39 the rows around the survivor banks' drivers were full, and
+    # legalization moved the repair's buffers across a bank, 137 to 335 um from
+    # the drivers that they were to relieve; each routed extraction then read
+    # the path 1.7 to 2.2 ns worse than the repair's estimate.
+    set reach [expr { $::env(SALOUM_ROUTE_BUFFER_REACH) * [$block getDbUnitsPerMicron] }]
+    set far {}
+    dict for {name location} $placed_at {
+        set inst [$block findInst $name]
+        if { $inst eq "NULL" } {
+            continue
+        }
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        if { abs($x1 - $x0) + abs($y1 - $y0) > $reach } {
+            lappend far $name
+        }
+    }
+    if { [llength $far] } {
+        set removed [saloum_merge_out_buffers $far]
+        saloum_rr_stamp "removed [llength $removed] of [dict size $placed_at] new setup buffers that legalization moved over $::env(SALOUM_ROUTE_BUFFER_REACH) um"
+    } else {
+        saloum_rr_stamp "legalization moved none of [dict size $placed_at] new setup buffers over $::env(SALOUM_ROUTE_BUFFER_REACH) um"
+    }
     foreach inst [$block getInsts] {
         if { [$inst getPlacementStatus] eq "LOCKED" } {
             $inst setPlacementStatus PLACED
@@ -435,15 +484,15 @@ for {set round 1} {$round <= $::env(SALOUM_ROUTE_TIMING_ROUNDS)} {incr round} {
         }
     }
     lappend route_buffers {*}[saloum_rr_buffer_slow_stages $route_buffer_cell route_round${round}_buffer]
-    if { [llength $route_buffers] > 0 } {
-        set_dont_touch [get_cells $route_buffers]
+    if { [llength [saloum_rr_existing $route_buffers]] > 0 } {
+        set_dont_touch [get_cells [saloum_rr_existing $route_buffers]]
     }
     saloum_rr_stamp "timing round $round: repair_timing -setup"
     repair_timing -setup -setup_margin $::env(SALOUM_ROUTE_SETUP_MARGIN) \
         -repair_tns $::env(SALOUM_ROUTE_REPAIR_TNS) {*}$footprint -verbose
     repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose
-    if { [llength $route_buffers] > 0 } {
-        unset_dont_touch [get_cells $route_buffers]
+    if { [llength [saloum_rr_existing $route_buffers]] > 0 } {
+        unset_dont_touch [get_cells [saloum_rr_existing $route_buffers]]
     }
     saloum_rr_report "timing round $round, changed nets estimated"
     saloum_rr_legalize $before
@@ -487,8 +536,8 @@ for {set round 1} {$round <= $buffer_rounds} {incr round} {
 }
 
 # Report setup and hold through the buffers at the drivers
-if { [llength $route_buffers] > 0 } {
-    set outputs [get_pins -of_objects [get_cells $route_buffers] -filter "direction == output"]
+if { [llength [saloum_rr_existing $route_buffers]] > 0 } {
+    set outputs [get_pins -of_objects [get_cells [saloum_rr_existing $route_buffers]] -filter "direction == output"]
     report_checks -through $outputs -path_delay max -format end \
         -group_path_count 200 -endpoint_path_count 1 -digits 3
     report_checks -through $outputs -path_delay min -format end \

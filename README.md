@@ -67,7 +67,7 @@ Slack figures are at sign-off, on extracted parasitics.
 
 ## Open items
 
-- Setup at the slow corner, -0.456 ns on 518 endpoints (R33). The compare-select loop's paths run through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Seven flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, R28 with the clock tree's repeaters 200 um apart (-0.703 ns in R31), and R33 with buffers at the weak drivers of slow stages, which took 0.247 ns. R33's worst path has no single slow stage left: 6.69 ns of data path over 41 stages, launched 0.37 ns later than captured, so the clock skew among the loop's registers (0.287 ns by the own check's estimate) is the next cause to take on. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair; it was returned, and the RTL stays frozen. Since R33 the loop's placement at density 0.70, its own clock sub-tree (launch and capture now part at ``clkbuf_0_clk_core_loop``, about 1.25 ns down, with 0.12 to 0.13 ns of reconvergence credit against 0.055 ns, and the loop's registers within 0.061 ns of each other by the own check's global-route estimate) and the removal of the tree repair's delay lines took the worst slack after the tree from -0.637 to -0.102 ns and at global route from -0.872 to -0.613 ns (R34, R37, R39, estimates); the decision copies made it worse and were returned (R34). The routed repair is now the limit: R37 and R39 stopped in it, and with its buffers' reach guarded its first extraction reads -0.304 ns on R39's route (R41); its rounds have not yet gained on that extraction.
+- Setup at the slow corner, -0.456 ns on 518 endpoints (R33). The compare-select loop's paths run through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Seven flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, R28 with the clock tree's repeaters 200 um apart (-0.703 ns in R31), and R33 with buffers at the weak drivers of slow stages, which took 0.247 ns. R33's worst path has no single slow stage left: 6.69 ns of data path over 41 stages, launched 0.37 ns later than captured, so the clock skew among the loop's registers (0.287 ns by the own check's estimate) is the next cause to take on. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair; it was returned, and the RTL stays frozen. Since R33 the loop's placement at density 0.70, its own clock sub-tree (launch and capture now part at `clkbuf_0_clk_core_loop`, about 1.25 ns down, with 0.12 to 0.13 ns of reconvergence credit against 0.055 ns, and the loop's registers within 0.061 ns of each other by the own check's global-route estimate) and the removal of the tree repair's delay lines took the worst slack after the tree from -0.637 to -0.102 ns and at global route from -0.872 to -0.613 ns (R34, R37, R39, estimates); the decision copies made it worse and were returned (R34). The routed repair is now the limit: R37 and R39 stopped in it, and with its buffers' reach guarded its first extraction reads -0.304 ns on R39's route (R41); its rounds have not yet gained on that extraction.
 - The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's and R33's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
 - The kit's density deck on R22's GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch). It has not been run on a later GDS.
 

@@ -6,7 +6,7 @@ The routed repair now records where it puts each new setup buffer (``route_stage
 Buffers at drivers over slew or load are not touched.
 
 This run is the fill stage alone (``make do-5_3_fillcell`` at four threads, ``SALOUM_ROUTE_TIMING_ROUNDS=1``) with the script of commit 6bd1e58, on copies of two routed databases, side by side: E on R39's and F on R37's.
-Both were stopped at the session's end before the stage finished, so neither has a GDS or a sign-off; the figures are the flow's own, on the extraction scaled to the slow corner as the sign-off scales it.
+Both were stopped before the stage finished, so neither has a GDS or a sign-off; the figures are the flow's own, on the extraction scaled to the slow corner as the sign-off scales it.
 
 .. code-block:: text
 

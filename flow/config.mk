@@ -181,9 +181,11 @@ export SALOUM_ROUTE_HOLD_MARGIN ?= 0.05
 export SALOUM_ROUTE_BUFFER_REACH ?= 50
 # Rounds of setup repair from the repaired routes' own extraction
 # The rounds stop once setup is met. On a copy of R33's routed database one
-# round took the extraction from -0.430 to -0.309 ns in 10 minutes (R36); four
-# rounds give the slow stages that each round's routes uncover their own repair.
-export SALOUM_ROUTE_TIMING_ROUNDS ?= 4
+# round took the extraction from -0.430 to -0.309 ns in 10 minutes (R36). On
+# R42's route the first repair read -0.304 ns once routed and extracted, its
+# rounds -0.341 and -0.347 ns, and the third round's repair_timing stopped with
+# a segmentation fault in its buffer removal; so no round runs by default.
+export SALOUM_ROUTE_TIMING_ROUNDS ?= 0
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

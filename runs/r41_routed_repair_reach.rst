@@ -24,3 +24,15 @@ The gap between the repair's estimate and its extraction remains: 0.10 ns in E a
 F's R37 route, with the rebuffer runs now removed by joining nets, passed the step where R37 had stopped with GRT-0703.
 
 Not run: the stage's end, the final report, the GDS, the sign-off and the respin on either database; a one-piece build with the guard.
+
+E's last routed database, after its round and a buffer round, was read later with ``scripts/loop_path.tcl`` (commit 1e796e0) and its own extraction:
+
+.. code-block:: text
+
+   loop_path: startpoint u_acs.g_state[1].g_candidate[1].metric_operand[2]$_DFF_P_, endpoint u_acs.metric_copy[130]$_DFF_P_, slack -0.341 ns
+   loop_path: launch clock at the register 2.024 ns (26 pins), capture clock 1.830 ns after its edge (26 pins)
+   loop_path: common point clkbuf_2_2_0_clk_core_loop/X at 1.415 ns, reconvergence credit 0.149 ns, setup time 0.346 ns
+   loop_path: data: 58 pins, cell delay 6.809 ns, net delay 0.074 ns, wire 1346 um from pin to pin (Manhattan)
+
+The path leaves its path-metric register through a ``buf_8`` and 445 um of wire to the candidate's first ``xnor2_1``, then spends its time in cells of drive 1 and 2 (``xnor2_1`` at 0.27 to 0.44 ns, ``o21ai_1`` at 0.54 ns into 173 um, ``nand3_1`` at 0.42 ns into 101 um) through the candidate adder, the comparison, the final and the select.
+The clock's share, launch less capture less the credit, is about 0.05 ns.

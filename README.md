@@ -15,10 +15,14 @@ Release 1.2 is commit 9ea747e, built in one piece by R33: `make signoff THREADS=
 Neither revision is signed off. Both read SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.456 ns on 518 endpoints in the base and -0.456 ns on 516 in the respin, all in the compare-select loop.
 Every other sign-off check passes in both revisions, electrical among them, with no pin over slew, capacitance or fanout at any corner, and every own check passes.
 The commits after 9ea747e change records, documents and the text of `signoff/pending`, add a spare flip-flop on `clk_csr` to the base, and change the flow for the compare-select loop: placement at density 0.70, a clock sub-tree of the loop's own balanced against the rest of `clk_core` (R34), the removal of the setup repair's delay lines after the tree and at global route (R37), and rounds of routed repair from the repair's own extraction (R36).
-Two one-piece builds of these commits, R37 (commit 2151a40) and R39 (commit db20add), stopped in the routed repair, so no build after R33 has reached the sign-off, and release 1.2 stays the latest.
+Two one-piece builds of these commits, R37 (commit 2151a40) and R39 (commit db20add), stopped in the routed repair.
 R37 stopped with `GRT-0703` when `remove_buffers` ran under the incremental global route (commit 7262316 joins nets instead); R39 was stopped when its routed repair's rounds left the extraction worse each time (-1.910, -2.409, -3.268 ns), on a survivor-memory path whose new buffers legalization had moved across a bank.
 R40 (commit 7262316) was stopped in its detailed route to free the machine for R39.
-Commit 6bd1e58 takes out the routed repair's new setup buffers that legalization moves over 50 um; on a copy of R39's routed database the repair's first extraction then read -0.304 ns against -1.910 ns (R41, fill stage alone, estimate of the flow's own, not a sign-off), but no one-piece build of it has run.
+Commit 6bd1e58 takes out the routed repair's new setup buffers that legalization moves over 50 um; on a copy of R39's routed database the repair's first extraction then read -0.304 ns against -1.910 ns (R41, fill stage alone, the flow's own figure, not a sign-off).
+R42, the one-piece build of commit 1e796e0, repeated R39 to the last digit through detailed routing and R41 through the first routed repair (-0.304 ns); its timing rounds read -0.341 and -0.347 ns, and the third crashed in `repair_timing` (segmentation fault in its buffer removal), so commit 67eb42d runs no round by default.
+R44 ran the body of `make signoff` on commit 67eb42d from R39's routed database, since a second `make signoff` in R42's checkout had cleaned R42's results first; it stopped in the routed repair's buffer round, where four rounds of antenna repair left one net (`u_align_b.capture_c0_q[24]`, a Metal3 cumulative ratio of 535 against 200 at a scan input).
+So no build after R33 has reached the sign-off, and release 1.2 stays the latest.
+R43 found why every placement logs `GPL-0106 Timing-driven: worst slack -1e-08`: 22 unread write-data inputs and the not yet stitched scan inputs read -10 ns in the resizer's slack ranking, which leaves the loop's nets almost unweighted; with their input delays removed for global placement, the loop gained 0.225 ns at detailed placement, but the copy registers were left far from the loop and global route read -0.889 ns against -0.613 ns, so the change was not taken.
 
 In release 1.2 the base had spare flip-flops on `clk_core` leaves only, so the respin took write data bit 0 into one of them and moved its clock pin by metal to a `clk_csr` leaf, which the respin's `frozen` check had to except from the kept clock tree.
 The spare groups now also place a flip-flop on `clk_csr` beside `u_csr_front.core_we` (`spare_csr_flop_0`), which the tree builder puts on a `clk_csr` leaf, and the respin takes write data bit 0 into it without moving any clock pin.
@@ -67,7 +71,7 @@ Slack figures are at sign-off, on extracted parasitics.
 
 ## Open items
 
-- Setup at the slow corner, -0.456 ns on 518 endpoints (R33). The compare-select loop's paths run through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Seven flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, R28 with the clock tree's repeaters 200 um apart (-0.703 ns in R31), and R33 with buffers at the weak drivers of slow stages, which took 0.247 ns. R33's worst path has no single slow stage left: 6.69 ns of data path over 41 stages, launched 0.37 ns later than captured, so the clock skew among the loop's registers (0.287 ns by the own check's estimate) is the next cause to take on. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair; it was returned, and the RTL stays frozen. Since R33 the loop's placement at density 0.70, its own clock sub-tree (launch and capture now part at `clkbuf_0_clk_core_loop`, about 1.25 ns down, with 0.12 to 0.13 ns of reconvergence credit against 0.055 ns, and the loop's registers within 0.061 ns of each other by the own check's global-route estimate) and the removal of the tree repair's delay lines took the worst slack after the tree from -0.637 to -0.102 ns and at global route from -0.872 to -0.613 ns (R34, R37, R39, estimates); the decision copies made it worse and were returned (R34). The routed repair is now the limit: R37 and R39 stopped in it, and with its buffers' reach guarded its first extraction reads -0.304 ns on R39's route (R41); its rounds have not yet gained on that extraction.
+- Setup at the slow corner, -0.456 ns on 518 endpoints (R33). The compare-select loop's paths run through two carry chains in series, one forming a candidate and one comparing two, and sizing cannot shorten them. Seven flows have missed it: the repair at global route (R12, -0.861 ns there), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20, -0.792 ns estimated), R22 with every repair at the sign-off's capacitance scale and the repair's buffer chains removed (-1.095 ns), R25 with a changed loop, R28 with the clock tree's repeaters 200 um apart (-0.703 ns in R31), and R33 with buffers at the weak drivers of slow stages, which took 0.247 ns. R33's worst path has no single slow stage left: 6.69 ns of data path over 41 stages, launched 0.37 ns later than captured, so the clock skew among the loop's registers (0.287 ns by the own check's estimate) is the next cause to take on. A carry-save comparison took 0.82 ns out of the loop's cells for about 54,000 um2 (R23, synthesis estimate), and in the flow (R25) it gained 0.19 ns at detailed placement but left the loop 0.09 ns worse after the tree's repair; it was returned, and the RTL stays frozen. Since R33 the loop's placement at density 0.70, its own clock sub-tree (launch and capture now part at `clkbuf_0_clk_core_loop`, about 1.25 ns down, with 0.12 to 0.13 ns of reconvergence credit against 0.055 ns, and the loop's registers within 0.061 ns of each other by the own check's global-route estimate) and the removal of the tree repair's delay lines took the worst slack after the tree from -0.637 to -0.102 ns and at global route from -0.872 to -0.613 ns (R34, R37, R39, estimates); the decision copies made it worse and were returned (R34). The routed repair is now the limit: R37, R39, R42 and R44 stopped in it. With its buffers' reach guarded its first extraction reads -0.304 ns on R39's route (R41, R42, R44, the flow's own figure); its rounds lost slack on that extraction (-0.341 and -0.347 ns in R42) before one crashed, and its buffer round without them left an antenna violation that four repair rounds did not clear (R44). The worst loop path on the routed database that R41's run E left after its round (-0.341 ns) spends 6.81 ns in cells and 0.07 ns in nets over 1,346 um, with launch and capture parting at the loop's own sub-tree (1.415 ns down, 0.149 ns of credit), so the clock costs about 0.05 ns and the cells with their wire the rest.
 - The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's and R33's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
 - The kit's density deck on R22's GDS reads the block's box as a chip and fails only in rules over the whole box or windows that reach into the L's notch; over the L the same layer areas meet every limit (integration notes, section Density over the notch). It has not been run on a later GDS.
 

@@ -22,7 +22,7 @@ Commit 6bd1e58 takes out the routed repair's new setup buffers that legalization
 R42, the one-piece build of commit 1e796e0, repeated R39 to the last digit through detailed routing and R41 through the first routed repair (-0.304 ns); its timing rounds read -0.341 and -0.347 ns, and the third crashed in `repair_timing` (segmentation fault in its buffer removal), so commit 67eb42d runs no round by default.
 R44 ran the body of `make signoff` on commit 67eb42d from R39's routed database, since a second `make signoff` in R42's checkout had cleaned R42's results first; it stopped in the routed repair's buffer round, where four rounds of antenna repair left one net (`u_align_b.capture_c0_q[24]`, a Metal3 cumulative ratio of 535 against 200 at a scan input).
 So no build after R33 has reached the sign-off, and release 1.2 stays the latest.
-R43 found why every placement logs `GPL-0106 Timing-driven: worst slack -1e-08`: 22 unread write-data inputs and the not yet stitched scan inputs read -10 ns in the resizer's slack ranking, which leaves the loop's nets almost unweighted; with their input delays removed for global placement, the loop gained 0.225 ns at detailed placement, but the copy registers were left far from the loop and global route read -0.889 ns against -0.613 ns, so the change was not taken.
+R43 found why every placement logs `GPL-0106 Timing-driven: worst slack -1e-08`: 22 unread write-data inputs read -10 ns in the resizer's slack ranking, which leaves the loop's nets almost unweighted; with their input delays removed for global placement, the loop gained 0.225 ns at detailed placement, but the copy registers were left far from the loop and global route read -0.889 ns against -0.613 ns, so the change was not taken.
 
 In release 1.2 the base had spare flip-flops on `clk_core` leaves only, so the respin took write data bit 0 into one of them and moved its clock pin by metal to a `clk_csr` leaf, which the respin's `frozen` check had to except from the kept clock tree.
 The spare groups now also place a flip-flop on `clk_csr` beside `u_csr_front.core_we` (`spare_csr_flop_0`), which the tree builder puts on a `clk_csr` leaf, and the respin takes write data bit 0 into it without moving any clock pin.

@@ -5,9 +5,9 @@
 # and hold on those parasitics, legalizes only the cells that the repair added
 # or resized, routes the nets that changed again, and extracts once more. It
 # then repairs setup again from that extraction (SALOUM_ROUTE_TIMING_ROUNDS),
-# buffers the drivers that the last extraction finds over their slew or
-# capacitance limits, in at most two rounds, each routed and extracted again,
-# and reports what is left.
+# resizes or buffers the drivers that the last extraction finds over their
+# slew or capacitance limits, in at most two rounds, each routed and extracted
+# again, and reports what is left.
 #
 # Each corner reads the extraction with the sign-off's capacitance scale
 # (corner_rc.tcl). Nets that the repair changes get placement estimates, at the
@@ -185,6 +185,47 @@ proc saloum_rr_buffer_drivers { buffer_cell buffer_name } {
     }
     saloum_rr_stamp "[llength $buffers] $buffer_cell at drivers that violate on the extracted parasitics"
     return $buffers
+}
+
+# Give each driver that violates its next stronger size, where the library has one
+# The buffer round uses this ahead of buffering. In R44 it put a buf_4 at
+# u_align_b.capture_c0_q[24]$_DFF_P_/Q (320 fF against 300), whose net runs
+# round an alignment SRAM. The router joined the buffer's output through Metal4
+# to the Metal3 wire that starts at write_c0_q[24]/SCD beside it, so about 600 um
+# of Metal3 lost the driver's diffusion: a cumulative ratio of 535 against 200.
+# Each of four antenna repairs put a diode 37 um away, joined the same way, and
+# the stage stopped. Before the buffer the flip-flop had driven that wire from
+# beside the scan input, and the net met the rule. A stronger size keeps the
+# driver on the wire (sdfrbpq_2 takes 0.6 pF).
+proc saloum_rr_resize_drivers { } {
+    set resized {}
+    dict for {name driver} [saloum_rr_violating_drivers] {
+        set iterm [sta::sta_to_db_pin $driver]
+        set inst [$iterm getInst]
+        set db_net [$iterm getNet]
+        if { [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [$inst isDoNotTouch] } {
+            continue
+        }
+        set cell [[$inst getMaster] getName]
+        if { ![regexp {^(.*_)([0-9]+)$} $cell -> stem size] } {
+            continue
+        }
+        set stronger {}
+        foreach candidate {2 4 8 16} {
+            if { $candidate > $size && [llength [get_lib_cells -quiet $stem$candidate]] > 0 } {
+                set stronger $stem$candidate
+                break
+            }
+        }
+        if { $stronger eq "" } {
+            continue
+        }
+        replace_cell [$inst getName] $stronger
+        lappend resized [$inst getName]
+        saloum_rr_stamp "resized the driver of $name from $cell to $stronger"
+    }
+    saloum_rr_stamp "[llength $resized] drivers that violate resized"
+    return $resized
 }
 
 # Weak drivers of long nets on the failing setup paths
@@ -504,13 +545,15 @@ for {set round 1} {$round <= $::env(SALOUM_ROUTE_TIMING_ROUNDS)} {incr round} {
     saloum_rr_report "timing round $round, routed"
 }
 
-# Buffer the drivers that still violate after the incremental route
+# Resize or buffer the drivers that still violate after the incremental route
 # The route of a changed net can run longer than its placement estimate: R30
 # read two pins over slew (wire28113/A at 2.603 ns) and two over capacitance
 # (u_align_b.capture_c0_q[22]/Q at 309.5 fF) on this extraction, none of them
-# on the one before the repair. Each round buffers the drivers that violate,
-# legalizes and routes them as above, and extracts again; the rounds are
-# bounded, and what is left is reported for the sign-off to judge.
+# on the one before the repair. Each round gives the drivers that violate
+# their next stronger size where there is one (saloum_rr_resize_drivers),
+# buffers the rest, legalizes and routes them as above, and extracts again;
+# the rounds are bounded, and what is left is reported for the sign-off to
+# judge.
 set buffer_rounds 2
 for {set round 1} {$round <= $buffer_rounds} {incr round} {
     if { [dict size [saloum_rr_violating_drivers]] == 0 } {
@@ -524,6 +567,7 @@ for {set round 1} {$round <= $buffer_rounds} {incr round} {
             $inst setPlacementStatus LOCKED
         }
     }
+    saloum_rr_resize_drivers
     set round_buffers [saloum_rr_buffer_drivers $route_buffer_cell route_repair_buffer_r$round]
     lappend route_buffers {*}$round_buffers
     saloum_rr_legalize $before

@@ -151,19 +151,48 @@ proc respin_copies { net } {
   return $copies
 }
 
-# Take the copy of a signal nearest a point that can drive one more load
-# The kit's fanout limit is 8.
+# Half the perimeter of the box round a net's pins and a point, in um
+proc respin_net_span { net point } {
+  lassign $point x_min y_min
+  set x_max $x_min
+  set y_max $y_min
+  foreach iterm [$net getITerms] {
+    lassign [respin_center [$iterm getInst]] x y
+    set x_min [expr { min($x_min, $x) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set y_max [expr { max($y_max, $y) }]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]
+    set x_min [expr { min($x_min, $x) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set y_max [expr { max($y_max, $y) }]
+  }
+  return [expr { $x_max - $x_min + $y_max - $y_min }]
+}
+
+# Take the copy of a signal that can drive one more load and spans least with the new one
+# The kit's fanout limit is 8. The copy's whole wire is routed again, so the
+# copy whose pins and the new load lie closest together is taken. In R45 the
+# copy whose driver lay nearest the sticky flop was a scan-enable net that
+# also fed the scan-out gates at the block's edge; routed again, it broke the
+# antenna rule at three of them (2.68 times the limit), and its eight-load
+# limit left no room for the spare gates that the antenna repair adds.
 proc respin_tap { net point } {
   set best NULL
-  set best_distance 1e12
+  set best_span 1e12
   foreach copy [respin_copies $net] {
     if { [respin_loads $copy] >= 8 } {
       continue
     }
-    set distance [respin_distance [respin_net_point $copy] $point]
-    if { $distance < $best_distance } {
+    set span [respin_net_span $copy $point]
+    if { $span < $best_span } {
       set best $copy
-      set best_distance $distance
+      set best_span $span
     }
   }
   if { $best eq "NULL" } {

@@ -1278,8 +1278,8 @@ proc respin_antenna_report { file } {
 # A trunc_value_q net that lost its word_q pins keeps its long wire to the
 # register read multiplexer with less gate area, and the overrun event is a new
 # long net to one gate, so both can break the antenna ratio. A diode would be a
-# new cell, so both inputs of an unused spare NAND2 beside the violating pin go
-# on the net, one gate for each 1.5 times the limit, and the net is routed again.
+# new cell, so the inputs of unused spare gates beside the violating pin go on
+# the net, and the net is routed again.
 for { set round 1 } { $round <= 3 } { incr round } {
   set report $::env(REPORTS_DIR)/respin_antennas.log
   set count [check_antennas -report_file $report]
@@ -1303,16 +1303,32 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { [dict exists $trunc_root $net] || [string match respin_round* $name] || [string match respin_table* $name] } {
       set change rounding
     }
-    set gates [expr { int(ceil($excess / 1.5)) }]
-    for { set index 0 } { $index < $gates } { incr index } {
-      if { [respin_loads $net] + 2 > 8 } {
-        respin_fail "antenna net $name has no room for two more loads"
+    # In spare NAND2s, both inputs each: one for each 1.5 times the limit.
+    # Where the net has no room for those loads under the fanout limit of 8,
+    # a spare XOR2 takes their place, whose two inputs hold 1.8 times the gate
+    # area of a NAND2's (0.887 against 0.484 um2 in the kit's LEF), and with
+    # one load left, one XOR2 input. In R45's respin trunc_value_q[1] had five
+    # loads and 1.64 times the limit, so two NAND2s would have made nine.
+    set needed [expr { $excess / 1.5 }]
+    while { $needed > 0 } {
+      set room [expr { 8 - [respin_loads $net] }]
+      if { $room < 1 } {
+        respin_fail "antenna net $name has no room for another load"
       }
-      set load [respin_take ::spare_gates nand2 [respin_center $inst] $change]
-      respin_connect $load A $net
-      respin_connect $load B $net
+      if { 2 * ceil($needed) <= $room } {
+        lassign {nand2 {A B} 1.0} kind pins worth
+      } elseif { $room >= 2 } {
+        lassign {xor2 {A B} 1.8} kind pins worth
+      } else {
+        lassign {xor2 {A} 0.9} kind pins worth
+      }
+      set load [respin_take ::spare_gates $kind [respin_center $inst] $change]
+      foreach pin $pins {
+        respin_connect $load $pin $net
+      }
       $load setDoNotTouch 1
-      respin_note "  $name: ratio [format %.2f $excess] times the limit at $inst_name; both inputs of [$load getName] ([format %.1f [respin_distance [respin_center $load] [respin_center $inst]]] um away) added ($change)"
+      set needed [expr { $needed - $worth }]
+      respin_note "  $name: ratio [format %.2f $excess] times the limit at $inst_name; input [join $pins { and }] of [$load getName] ([format %.1f [respin_distance [respin_center $load] [respin_center $inst]]] um away) added ($change)"
     }
     respin_destroy_wire $net
   }

@@ -6,8 +6,8 @@ The recovery block sits in the notch at the northeast corner, 800 um wide and 68
 The sample and estimate pins face the notch, the byte stream leaves on the west edge, and the register port and scan are on the south edge.
 
 Figures in these notes come from the runs that they name.
-R33 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it.
-R31 is the build before it, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
+R45 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it; R45 reused R39's results through detailed routing, so it is not a one-piece build.
+R33 is the build before it, built in one piece, R31 the one before that, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
 Neither revision is signed off, and the open items are listed in the README.
 
 Views
@@ -65,7 +65,7 @@ That file holds one model, which the kit names nominal, so it distinguishes no c
 One extraction is written under each corner's name, with its capacitance unit scaled as the sign-off scales it: by 1.12 at the slow corner and 0.88 at the fast one.
 The kit also ships minimum, nominal and maximum OpenRCX rules derived from Magic, which its own LibreLane configuration leaves commented out, and the views do not use them.
 
-On R33's base database and the same constraints, the hand-off parasitics give the sign-off's worst slacks: setup -0.456 ns and hold +0.145 ns at slow, setup +1.812 ns at typical, and hold +0.049 ns at fast; on its respin -0.456, +0.145, +1.810 and +0.042 ns (R22's base gave -1.095, +0.206, +1.763 and +0.048 ns in the same way).
+On R45's base database and the same constraints, the hand-off parasitics give the sign-off's worst slacks: setup -0.304 ns and hold +0.132 ns at slow, setup +1.732 ns at typical, and hold +0.055 ns at fast; on its respin -0.304, +0.121, +1.733 and +0.048 ns (R33's base and respin gave -0.456, +0.145, +1.812 and +0.049 ns and -0.456, +0.145, +1.810 and +0.042 ns, and R22's base -1.095, +0.206, +1.763 and +0.048 ns, in the same way).
 Before the scale was applied, the views read -0.812 ns at slow on R13's database where the sign-off read -1.387 ns (R17).
 
 Constraints
@@ -95,11 +95,11 @@ Hold at the block's outputs therefore reads optimistic in the views wherever a f
 For hold at ``est_ready``, ``byte_valid`` and the other outputs, rely on the output budget of 0 ns, which the block's sign-off holds, or time the netlist with its SPEF.
 
 ``make handoff`` reads the abstract and each view back in a fresh session, instantiates the block in a bare top and times six ports against the full netlist at the same corner.
-Setup and input hold agreed within 0.001 ns at every corner on R33's base views.
-Output hold read high in the views by up to 1.180 ns at slow, 0.717 ns at typical and 0.456 ns at fast (R33).
+Setup and input hold agreed within 0.001 ns at every corner on R45's base views, as on R33's.
+Output hold read high in the views by up to 1.098 ns at slow, 0.684 ns at typical and 0.438 ns at fast (R45; R33 1.180, 0.717 and 0.456 ns).
 The same check fails when it is given the fast view against the slow netlist, by up to 2.579 ns (R17).
 
-.. list-table:: Probe paths at the slow corner, propagated clocks, no derate (R33, base)
+.. list-table:: Probe paths at the slow corner, propagated clocks, no derate (R45, base)
    :header-rows: 1
 
    * - Port
@@ -108,28 +108,28 @@ The same check fails when it is given the fast view against the slow netlist, by
      - Netlist (ns)
    * - ``smp_tdata[0]``
      - setup, hold
-     - 3.533, 0.047
-     - 3.533, 0.047
+     - 4.075, -0.367
+     - 4.075, -0.367
    * - ``est_valid``
      - setup, hold
-     - 2.760, -0.513
-     - 2.760, -0.513
+     - 2.380, -0.560
+     - 2.380, -0.560
    * - ``est_ready``
      - setup, hold
-     - -0.020, 3.661
-     - -0.021, 2.481
+     - -0.248, 3.785
+     - -0.249, 2.686
    * - ``byte_valid``
      - setup, hold
-     - -0.559, 3.783
-     - -0.559, 2.904
+     - -0.162, 3.244
+     - -0.162, 2.767
    * - ``csr_req``
      - setup, hold
-     - 7.153, 0.452
-     - 7.153, 0.452
+     - 8.244, 0.294
+     - 8.244, 0.294
    * - ``csr_rdata[0]``
      - setup, hold
-     - 8.790, 0.922
-     - 8.789, 0.922
+     - 8.911, 0.812
+     - 8.911, 0.812
 
 The probe's budgets count from the clock at the block's pin, not from the mean arrival, so these slacks are not the sign-off's.
 
@@ -153,7 +153,7 @@ The block draws nothing on TopMetal2, TopVia2 or in the notch.
 The chip feeds the stripes from horizontal TopMetal2 straps with one VDD and one VSS strap every 151.2 um.
 In the block's coordinates the VDD straps lie at y = 37.8 + 151.2k um and the VSS straps at y = 113.4 + 151.2k um, with TopVia2 at each crossing with a stripe of the same net.
 The static drop analysis is fed only at those crossings, 246 for VDD and 253 for VSS (``signoff/saloum_det.power.toml``, generated from the routed stripes).
-On that feed the block's own drop was 0.673% of the supply, 8.08 mV, on the workload's 150.1 mW at the typical corner (R33), and 0.674% in the second stepping (148.4 mW, R33).
+On that feed the block's own drop was 0.270% of the supply, 3.24 mV, on the workload's 145.7 mW at the typical corner (R45), and 0.270% in the second stepping (144.0 mW, R45); R33's sign-off had read 0.673% (8.08 mV) on 150.1 mW.
 The chip's drop down to the crossings adds to it, and the two together must stay within the chip's IR budget.
 
 TopMetal2 density
@@ -167,9 +167,10 @@ Narrower straps need TopMetal2 fill between them, to the kit's fill rules.
 Density over the notch
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's density deck (``run_drc.py --density_only``, 17 minutes at three threads) was run on R22's GDS, which it reads as a whole chip over the 2,000 by 1,710 um box.
-It reports 30 violations, every one of them in a rule over the whole box or in an 800 um window that overlaps the L's notch (from 11% to 86% of the window): the global minima of Activ (30.7% against 35%), Metal2 to Metal5 (29.8% to 34.5%) and TopMetal2 (0%), and the windowed minima AFil.g2 and M1Fil.h to M5Fil.h in three to five of the windows that reach into the notch, Metal4's also in the one from (800, 400) to (1600, 1200) um.
-The deck's own layer areas, taken over the L's 2,872,800 um2 instead of the box, give Activ 36.6% and Metal2 to Metal5 35.5% to 41.1%, and Metal4 in the last window 28.0% of the window's part inside the L, all within the limits; the project's own density check, which measures each owned layer inside the L, passes (``make layer-density``).
+The kit's density deck (``run_drc.py --density_only --density_thr=3``) reads the block's GDS as a whole chip over the 2,000 by 1,710 um box.
+On R45's base GDS (13 minutes) it reports 27 violations, every one of them in a rule over the whole box or in an 800 um window that reaches into the L's notch (x from 1,200 um, y from 1,026 um; from 10.9% to 85.5% of the window): the global minima of Activ (30.68% against 35%), Metal4 (29.79%), Metal5 (31.41%) and TopMetal2 (0%), and the windowed minima AFil.g2 and M1Fil.h to M5Fil.h in two to five of the windows that reach into the notch, Metal4's also in the one from (800, 400) to (1600, 1200) um.
+The deck's own layer areas, taken over the L's 2,872,800 um2 instead of the box, give Activ 36.52%, Metal4 35.46% and Metal5 37.39%, and over each window's part inside the L from 27.43% (Metal4 in that last window) to 48.88%, all within the limits; the project's own density check, which measures each owned layer inside the L, passes on the same GDS (``make layer-density``).
+On R22's GDS the deck had reported 30 violations of the same kind, Metal2 and Metal3's global minima among them.
 The chip must therefore fill the notch, as it fills TopMetal2, to the kit's density rules.
 
 Clocks and resets
@@ -225,7 +226,7 @@ The buffer adds about 0.33 ns at slow, since it drives 91 fF of pin and wire.
      - 0.196 to 0.213
      - 0.274
 
-The table is R17's, from R13's database. In R33 the sign-off read a mean arrival of 1.820 ns for ``clk_core`` and 0.497 ns for ``clk_csr`` at slow, 1.157 and 0.313 ns at typical and 0.789 and 0.204 ns at fast, and a clock skew of 0.766 ns; in R22 it read 2.434 ns for ``clk_core`` at slow.
+The table is R17's, from R13's database. In R45, the latest final database, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.
@@ -281,18 +282,18 @@ Test
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_csr``, and ``scan_out`` is held low while ``scan_en`` is low.
 Shift at 25 MHz on both clocks.
 
-.. list-table:: Scan chains of both revisions (R33)
+.. list-table:: Scan chains of both revisions (R45)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Base
      - Second stepping
-   * - 0, 2
+   * - 0, 1
      - ``clk_core``
      - 682 each
      - 682 each
-   * - 1
+   * - 2
      - ``clk_core``
      - 682
      - 683
@@ -307,21 +308,19 @@ Shift at 25 MHz on both clocks.
 
 The lengths come from each revision's chain report (``scan_chains.txt`` beside the placement reports of the variant), which also gives the order of every chain.
 The shift simulation passed through every chain of both final netlists.
-The second stepping joins the sticky overrun bit to chain 1 after ``u_csr_regs.mismatches[14]`` and the register for write data bit 0 to chain 7 after ``u_csr_front.core_addr[1]``, both by metal.
+The second stepping joins the sticky overrun bit to chain 2 after ``u_csr_regs.core_rdata[4]`` and the register for write data bit 0 to chain 7 after ``u_csr_front.core_we``, both by metal (R45; in R33 chain 1 and chain 7 after other registers, as the spares lay).
 The base's spare flip-flops are in no chain, so chain 7 holds 42 flops in the base and 43 in the second stepping.
 
 Spare cells
 -----------
 
-The base holds 763 spare groups (R37 and R39, whose placements are the same; R33 had 762) and five spare scan flip-flops, each with its inputs tied and its output open.
+The base holds 763 spare groups (R37, R39 and R45, whose placements are the same; R33 had 762) and five spare scan flip-flops, each with its inputs tied and its output open.
 Four sit in the groups nearest ``coef_unit`` and ``csr_regs`` on leaves of the ``clk_core`` tree.
 The fifth, ``spare_csr_flop_0``, sits beside ``u_csr_front.core_we`` and is clocked by ``clk_csr``, so the tree builder puts it on a ``clk_csr`` leaf.
 The second stepping takes the sticky bit into the ``clk_core`` spare nearest ``u_csr_regs.core_rdata[0]`` and write data bit 0 into ``spare_csr_flop_0``, and moves no clock pin.
 
-R33's base predates ``spare_csr_flop_0``.
-Its spares took 3.40% of the standard-cell area, with every logic cell within 42.0 um of a group, and its respin took write data bit 0 into a ``clk_core`` spare flip-flop whose clock pin it moved by metal to a ``clk_csr`` leaf.
-That respin used 38 spare cells: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2) and 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI).
-On R31's and R33's bases no net broke the antenna ratio after the change, so the respin's antenna repair used no spare gate; on R22's base it took 8 NAND2 gates, with their outputs open, as gate area on six nets (R19).
-After the change, three ``clk_core`` spare flip-flops and the other cells of the 762 groups are left for a later change.
-R37 and R39 placed ``spare_csr_flop_0`` 0.1 um from ``u_csr_front.core_we``; the spare step's own figures there were 3.81% of the standard-cell area, with every logic cell within 39.8 um of a group point.
-Neither build reached a final database, so the own spare check on a routed layout with ``spare_csr_flop_0``, and a respin that uses it, have not run in a full build.
+In R45 the spares took 3.42% of the standard-cell area, with every logic cell within 42.9 um of a group, and ``spare_csr_flop_0`` sat 4.0 um from ``u_csr_front.core_we`` on the ``clk_csr`` leaf ``clknet_3_0__leaf_clk_csr`` (own spare and clock-tree checks on the routed layout).
+Its respin used 40 spare cells: 23 cells of the rounding cluster beside the truncation register (12 XOR2, 11 AND2), 15 cells for the sticky bit and write data bit 0 (2 flip-flops, 5 inverters, 2 NOR2, 2 A21OI, 3 NAND2, 1 O21AI), and 2 as gate area on two truncation nets that broke the antenna ratio after the change (an XOR2 with both inputs on ``u_coef.trunc_value_q[1]``, a NAND2 on ``trunc_value_q[6]``, their outputs open).
+On R31's and R33's bases no net broke the antenna ratio after the change; on R22's base the repair took 8 NAND2 gates as gate area on six nets (R19).
+R33's base predated ``spare_csr_flop_0``, and its respin took write data bit 0 into a ``clk_core`` spare flip-flop whose clock pin it moved by metal to a ``clk_csr`` leaf.
+After the change, three ``clk_core`` spare flip-flops and the other cells of the 763 groups are left for a later change.

@@ -428,7 +428,8 @@ Where an existing net carries a needed signal it is used, and the rest is built 
 The script fails when a match count differs from the expected one, when a change uses more than 30 spare cells, or when any instance's master, origin or orientation differs from the base.
 The touched nets are routed again incrementally, and the metal fill is drawn again.
 A net that loses its ``word_q`` loads keeps its long wire to the register read multiplexer with less gate area, and the overrun event becomes a long net to one gate, so either can break the antenna ratio after routing.
-No diode can be added, so both inputs of an unused spare NAND2 beside the violating pin go on such a net, and it is routed again; these gates count among the change's spares.
+No diode can be added, so both inputs of an unused spare NAND2 beside the violating pin go on such a net, one NAND2 for each 1.5 times the limit, or a spare XOR2, whose two inputs hold 1.8 times the gate area, where the NAND2s would take the net over its fanout limit of 8; the net is routed again, and these gates count among the change's spares.
+Where a new load can take any of several buffered copies of a signal, it takes the copy whose pins and the new load span the least, since that copy's whole wire is routed again.
 
 You build and check the respin with these targets, after the base's final results exist:
 

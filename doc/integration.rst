@@ -6,8 +6,8 @@ The recovery block sits in the notch at the northeast corner, 800 um wide and 68
 The sample and estimate pins face the notch, the byte stream leaves on the west edge, and the register port and scan are on the south edge.
 
 Figures in these notes come from the runs that they name.
-R45 is the release build of both revisions, the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it; R45 reused R39's results through detailed routing, so it is not a one-piece build.
-R33 is the build before it, built in one piece, R31 the one before that, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
+R46 is the release build of both revisions, built in one piece (``make signoff`` of the release's flow in a fresh clone): the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it. Every figure that it read equals R45's, which had reused R39's results through detailed routing.
+R45 is the build before it, R33 (built in one piece) and R31 the ones before that, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
 Neither revision is signed off, and the open items are listed in the README.
 
 Views
@@ -65,7 +65,7 @@ That file holds one model, which the kit names nominal, so it distinguishes no c
 One extraction is written under each corner's name, with its capacitance unit scaled as the sign-off scales it: by 1.12 at the slow corner and 0.88 at the fast one.
 The kit also ships minimum, nominal and maximum OpenRCX rules derived from Magic, which its own LibreLane configuration leaves commented out, and the views do not use them.
 
-On R45's base database and the same constraints, the hand-off parasitics give the sign-off's worst slacks: setup -0.304 ns and hold +0.132 ns at slow, setup +1.732 ns at typical, and hold +0.055 ns at fast; on its respin -0.304, +0.121, +1.733 and +0.048 ns (R33's base and respin gave -0.456, +0.145, +1.812 and +0.049 ns and -0.456, +0.145, +1.810 and +0.042 ns, and R22's base -1.095, +0.206, +1.763 and +0.048 ns, in the same way).
+On R46's base database (as on R45's) and the same constraints, the hand-off parasitics give the sign-off's worst slacks: setup -0.304 ns and hold +0.132 ns at slow, setup +1.732 ns at typical, and hold +0.055 ns at fast; on its respin -0.304, +0.121, +1.733 and +0.048 ns (R33's base and respin gave -0.456, +0.145, +1.812 and +0.049 ns and -0.456, +0.145, +1.810 and +0.042 ns, and R22's base -1.095, +0.206, +1.763 and +0.048 ns, in the same way).
 Before the scale was applied, the views read -0.812 ns at slow on R13's database where the sign-off read -1.387 ns (R17).
 
 Constraints
@@ -95,8 +95,8 @@ Hold at the block's outputs therefore reads optimistic in the views wherever a f
 For hold at ``est_ready``, ``byte_valid`` and the other outputs, rely on the output budget of 0 ns, which the block's sign-off holds, or time the netlist with its SPEF.
 
 ``make handoff`` reads the abstract and each view back in a fresh session, instantiates the block in a bare top and times six ports against the full netlist at the same corner.
-Setup and input hold agreed within 0.001 ns at every corner on R45's base views, as on R33's.
-Output hold read high in the views by up to 1.098 ns at slow, 0.684 ns at typical and 0.438 ns at fast (R45; R33 1.180, 0.717 and 0.456 ns).
+Setup and input hold agreed within 0.001 ns at every corner on R46's and R45's base views, as on R33's.
+Output hold read high in the views by up to 1.098 ns at slow, 0.684 ns at typical and 0.438 ns at fast (R46 and R45; R33 1.180, 0.717 and 0.456 ns).
 The same check fails when it is given the fast view against the slow netlist, by up to 2.579 ns (R17).
 
 .. list-table:: Probe paths at the slow corner, propagated clocks, no derate (R45, base)
@@ -153,7 +153,7 @@ The block draws nothing on TopMetal2, TopVia2 or in the notch.
 The chip feeds the stripes from horizontal TopMetal2 straps with one VDD and one VSS strap every 151.2 um.
 In the block's coordinates the VDD straps lie at y = 37.8 + 151.2k um and the VSS straps at y = 113.4 + 151.2k um, with TopVia2 at each crossing with a stripe of the same net.
 The static drop analysis is fed only at those crossings, 246 for VDD and 253 for VSS (``signoff/saloum_det.power.toml``, generated from the routed stripes).
-On that feed the block's own drop was 0.270% of the supply, 3.24 mV, on the workload's 145.7 mW at the typical corner (R45), and 0.270% in the second stepping (144.0 mW, R45); R33's sign-off had read 0.673% (8.08 mV) on 150.1 mW.
+On that feed the block's own drop was 0.270% of the supply, 3.24 mV, on the workload's 145.7 mW at the typical corner (R46 and R45), and 0.270% in the second stepping (144.0 mW, R46 and R45); R33's sign-off had read 0.673% (8.08 mV) on 150.1 mW.
 The chip's drop down to the crossings adds to it, and the two together must stay within the chip's IR budget.
 
 TopMetal2 density
@@ -168,7 +168,7 @@ Density over the notch
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's density deck (``run_drc.py --density_only --density_thr=3``) reads the block's GDS as a whole chip over the 2,000 by 1,710 um box.
-On R45's base GDS (13 minutes) it reports 27 violations, every one of them in a rule over the whole box or in an 800 um window that reaches into the L's notch (x from 1,200 um, y from 1,026 um; from 10.9% to 85.5% of the window): the global minima of Activ (30.68% against 35%), Metal4 (29.79%), Metal5 (31.41%) and TopMetal2 (0%), and the windowed minima AFil.g2 and M1Fil.h to M5Fil.h in two to five of the windows that reach into the notch, Metal4's also in the one from (800, 400) to (1600, 1200) um.
+On R45's base GDS (13 minutes) it reports 27 violations, and on R46's (16 minutes) the same 27 in the same rules, every one of them in a rule over the whole box or in an 800 um window that reaches into the L's notch (x from 1,200 um, y from 1,026 um; from 10.9% to 85.5% of the window): the global minima of Activ (30.68% against 35%), Metal4 (29.79%), Metal5 (31.41%) and TopMetal2 (0%), and the windowed minima AFil.g2 and M1Fil.h to M5Fil.h in two to five of the windows that reach into the notch, Metal4's also in the one from (800, 400) to (1600, 1200) um.
 The deck's own layer areas, taken over the L's 2,872,800 um2 instead of the box, give Activ 36.52%, Metal4 35.46% and Metal5 37.39%, and over each window's part inside the L from 27.43% (Metal4 in that last window) to 48.88%, all within the limits; the project's own density check, which measures each owned layer inside the L, passes on the same GDS (``make layer-density``).
 On R22's GDS the deck had reported 30 violations of the same kind, Metal2 and Metal3's global minima among them.
 The chip must therefore fill the notch, as it fills TopMetal2, to the kit's density rules.
@@ -226,7 +226,7 @@ The buffer adds about 0.33 ns at slow, since it drives 91 fF of pin and wire.
      - 0.196 to 0.213
      - 0.274
 
-The table is R17's, from R13's database. In R45, the latest final database, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
+The table is R17's, from R13's database. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.

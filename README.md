@@ -5,15 +5,14 @@ It matches both transmit paths to the two principal Laurent pulses, holds the fi
 It is one flat block, `saloum_det`, in IHP SG13G2 with ten SRAM macros in an L-shaped outline of 2,000 by 1,710 um.
 The second stepping rounds the residual feedback term and adds a sticky overrun bit, as a metal-only change of the base's spare cells.
 
-![Routed layout of R45: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
+![Routed layout of R46: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
 
 Test command: `make -j2 ci`
 
 ## Releases
 
-Release 1.3 is commit 46812db; its figures come from R45, and the commits after it change only records and documents.
-R45 is not a one-piece build: it took R39's results through detailed routing (commit db20add), whose stages R42's one-piece build of commit 1e796e0 had repeated to the last digit and which no later commit changes, and ran the body of `make signoff THREADS=8 RECORD=1` from the fill stage, the base on commit 9ab52fc and the respin, after two fixes to its script, on commit 46812db.
-No one-piece build of the release's commit has run.
+Release 1.3 is commit 46812db; its figures come from R46, which built commit d6a64ec (the release's flow, scripts and RTL, with records and documents only after it) in one piece: `make signoff THREADS=8 RECORD=1` in a fresh clone with an empty build folder.
+Every figure that R46 read equals R45's, which had taken R39's results through detailed routing and run its base and its respin on different commits.
 Neither revision is signed off. Both read SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.304 ns on 262 endpoints in the base and -0.304 ns on 262 in the respin, all in the compare-select loop.
 Every other sign-off check passes in both revisions, electrical among them, with no pin over slew, capacitance or fanout at any corner, and every own check passes.
 Against release 1.2 (R33, commit 9ea747e, -0.456 ns on 518 endpoints) the base gained 0.152 ns and halved its failing endpoints. The commits between them place the loop at density 0.70 with a clock sub-tree of its own (R34), remove the setup repair's delay lines after the tree and at global route (R37), and guard the routed repair's buffers' reach (R41); how much of the gain each gave was not measured apart.
@@ -33,8 +32,7 @@ The RTL is frozen at commit 86d1456 with the outline (Saloum-DET specification, 
 
 ## Targets and results
 
-Figures come from R45 (record `runs/r45_resized_driver_build.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run.
-R45 is not a one-piece build (Releases above).
+Figures come from R46 (record `runs/r46_one_piece_release_build.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run; they equal R45's.
 Slack figures are at sign-off, on extracted parasitics.
 
 | Target | Specification | Base | Second stepping |
@@ -71,11 +69,10 @@ Slack figures are at sign-off, on extracted parasitics.
 
 ## Open items
 
-- Setup at the slow corner, -0.304 ns on 262 endpoints in the base and -0.304 ns on 262 endpoints in the respin (R45), every one in the compare-select loop. Its worst path (`metric_operand[8]` of state 0's fourth candidate to `metric_copy[39]`) spends 6.57 ns in cells and 0.24 ns in nets over 1,877 um; launch and capture part at the loop's own sub-tree, and the clock costs 0.08 ns of it (launch 2.027 ns, capture 1.826 ns, 0.121 ns of reconvergence credit). About 1.5 ns of it is buffers and wire that carry one state's candidate 368 and 384 um north and south across the array between its register, its comparison and its copy register, so the loop's placement is the next cause to take on: each state's candidate, comparison and select logic held together, with the copy registers beside them (R43's weights left those registers far from the loop). Earlier flows, each in its record: the repair at global route (R12), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20), R22 with every repair at the sign-off's capacitance scale (-1.095 ns), R25 with a carry-save comparison (returned; the RTL stays frozen), R28 with the tree's repeaters 200 um apart (-0.703 ns in R31), R33 with buffers at the weak drivers of slow stages (-0.456 ns), R34 with the loop at density 0.70, its own clock sub-tree and decision copies (the copies returned), R37 to R44 with the routed repair's changes, and R45. The routed repair's timing rounds lost slack on R42's route (-0.341 and -0.347 ns after -0.304 ns) and the third crashed in `repair_timing`, so the flow runs none.
-- Two electrical figures pass close to their limits in the base (R45): a slew of 2.48 ns against 2.507 ns at `u_mf_b.write_c0[24]$_DFF_P_/D`, and 294.4 fF against 300 fF at `u_align_b.capture_c1_q[22]$_DFF_P_/Q`; neither net has been traced.
-- The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's, R33's and R45's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
-- The kit's density deck on R45's base GDS reads the block's box as a chip and fails 27 items, only in rules over the whole box (Activ, Metal4, Metal5, TopMetal2) or in windows that reach into the L's notch; over the L the deck's own layer areas meet every limit but TopMetal2's, which the chip supplies (integration notes, section Density over the notch).
-- No one-piece build of the release's commit has run: R45 reused R39's results through detailed routing, and its respin ran three times as its script was fixed (Releases above).
+- Setup at the slow corner, -0.304 ns on 262 endpoints in the base and -0.304 ns on 262 endpoints in the respin (R46, as R45), every one in the compare-select loop. Its worst path (`metric_operand[8]` of state 0's fourth candidate to `metric_copy[39]`) spends 6.57 ns in cells and 0.24 ns in nets over 1,877 um; launch and capture part at the loop's own sub-tree, and the clock costs 0.08 ns of it (launch 2.027 ns, capture 1.826 ns, 0.121 ns of reconvergence credit). About 1.5 ns of it is buffers and wire that carry one state's candidate 368 and 384 um north and south across the array between its register, its comparison and its copy register. R47 measured each state on the placed database: 2,249 to 2,432 cells, each spread over 0.08 to 0.25 mm2 against the 0.04 mm2 that it fills at the placement density, with the loop wrapped round the east end of the survivor banks. Five ways of holding a state together after or around global placement (moving its cells towards its centroid or onto a tile of its own, with or without a second placement, and cutting the butterfly's nets for placement) lost 2.3 to 5.8 ns at detailed placement in the three that were timed and spread the states wider in the other two, and the placer counts every fixed object of the core into a region, so a region cannot hold the loop in this OpenROAD build. On R46's global route every group of the loop's registers misses by 0.57 to 0.72 ns, and so do the copy registers' paths to the best-state search, so a later clock on the copy registers would not help. R48 placed the survivor banks at the south-west corner instead of the body's middle height (not committed): the base's sign-off read -0.165 ns on 78 endpoints (TNS -3.6 ns) but failed `parasitics` on one spare tie net, and its respin and own checks were not run; the change gains 0.14 ns and does not close the loop alone. Earlier flows, each in its record: the repair at global route (R12), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20), R22 with every repair at the sign-off's capacitance scale (-1.095 ns), R25 with a carry-save comparison (returned; the RTL stays frozen), R28 with the tree's repeaters 200 um apart (-0.703 ns in R31), R33 with buffers at the weak drivers of slow stages (-0.456 ns), R34 with the loop at density 0.70, its own clock sub-tree and decision copies (the copies returned), R37 to R44 with the routed repair's changes, and R45. The routed repair's timing rounds lost slack on R42's route (-0.341 and -0.347 ns after -0.304 ns) and the third crashed in `repair_timing`, so the flow runs none.
+- Two electrical figures pass close to their limits in the base (R46, as R45): a slew of 2.48 ns against 2.507 ns at `u_mf_b.write_c0[24]$_DFF_P_/D`, and 294.4 fF against 300 fF at `u_align_b.capture_c1_q[22]$_DFF_P_/Q`. Both are registers at path B's SRAM pins whose other end lies across a macro of the pair: an `xnor2_1` of the filter drives the first through 215 um of wire from north of the upper macro, and the second drives 0.289 pF of wire to a read register below the lower macro (traced on R46's final extraction). The routed repair leaves them, since they pass.
+- The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's, R33's, R45's and R46's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
+- The kit's density deck on R45's and R46's base GDS reads the block's box as a chip and fails 27 items, only in rules over the whole box (Activ, Metal4, Metal5, TopMetal2) or in windows that reach into the L's notch; over the L the deck's own layer areas meet every limit but TopMetal2's, which the chip supplies (integration notes, section Density over the notch).
 
 ## Layout of the repository
 

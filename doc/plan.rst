@@ -360,10 +360,10 @@ The east arm must then hold a 702.83 um two-port macro with its halos, so the ou
          |                           throat <| clk_core, rst_core_n
          |            bm  acs  coef          +---------- est_* --------------+ y=0.6H
          |                                    throat  est_rx  mf_bank B      |
-   byte_*|  [sv][sv][sv]                     [ align B, C0  MX, pins up   ]  |
-         |   traceback, reorder              ..... channel .....             |
-         |  [sv][sv][sv]   st_decode         [ align B, C1  R0, pins down ]  |
-         |        csr_front  csr_regs                                        |
+   byte_*|                 st_decode         [ align B, C0  MX, pins up   ]  |
+         |  [sv][sv][sv]                     ..... channel .....             |
+         |   traceback, reorder              [ align B, C1  R0, pins down ]  |
+         |  [sv][sv][sv]   csr_front  csr_regs                               |
     y=0  +----------------- csr_*, scan_*, clk_csr, rst_csr_n ---------------+
         x=0                                x=0.6W                          x=W
 
@@ -371,7 +371,7 @@ Path A's alignment pair sits in the north arm and path B's pair in the east arm.
 A macro's signal pins all lie on one long edge, so each pair faces its pins across a channel of at least 40 um that opens toward the inner corner of the notch.
 ``bm_unit``, ``acs_array`` and ``coef_unit`` sit at the inner corner, where the read data of all four macros and the coefficient sets meet.
 The filter banks sit at the inner ends of the arms beside the sample pins.
-The survivor banks form two rows of three between the loop and the west edge, with their pins facing a shared channel in which the traceback pointers sit.
+The survivor banks form two rows of three in the body's south-west corner, between the loop and the west edge, the lower row on the south edge, with their pins facing a shared channel in which the traceback pointers sit.
 ``st_decode`` is at the west edge beside ``byte_*``, and the register port is at the south edge.
 
 An alignment macro's clock-to-output is about 5.3 ns at the slow corner (5.1 ns for a survivor macro), which leaves about 1 ns of a cycle.

@@ -63,13 +63,16 @@ set x [expr {$core_x1 - $pair_width}]
 set upper_y [place_on_grid [dict get $alignment b1] $x [expr {$notch_y - $throat - $pair_height}] R0 down]
 place_on_grid [dict get $alignment b0] $x [expr {$upper_y - $channel - $pair_height}] MX down
 
-# Place the survivor banks in two rows of three at the west edge
+# Place the survivor banks in two rows of three at the south-west corner
 # Banks 0 to 2 form the upper row (R0) and banks 3 to 5 the lower row (MX), so
-# every bank faces the shared channel at the middle height of the body.
+# every bank faces the shared channel between the rows. The lower row stands on
+# the core's south edge: at the body's middle height (R46) the loop wrapped
+# round the banks' east end, and at the corner its states came closer together
+# and the base's sign-off read -0.165 ns against -0.304 ns (R48).
 set inst [dict get $survivor 0]
 set bank_width [expr {double([[$inst getMaster] getWidth]) / $units}]
 set bank_height [expr {double([[$inst getMaster] getHeight]) / $units}]
-set lower_y [expr {($core_y0 + $notch_y) / 2.0 - $bank_height - $channel / 2.0}]
+set lower_y [expr {$core_y0 + $halo}]
 for {set bank 3} {$bank < 6} {incr bank} {
     set x [expr {$core_x0 + ($bank % 3) * ($bank_width + 2.0 * $halo)}]
     set placed_y [place_on_grid [dict get $survivor $bank] $x $lower_y MX down]

@@ -7,7 +7,8 @@
 # then repairs setup again from that extraction (SALOUM_ROUTE_TIMING_ROUNDS),
 # resizes or buffers the drivers that the last extraction finds over their
 # slew or capacitance limits, in at most two rounds, each routed and extracted
-# again, and reports what is left.
+# again, routes again any net that the extraction gives in pieces, and reports
+# what is left.
 #
 # Each corner reads the extraction with the sign-off's capacitance scale
 # (corner_rc.tcl). Nets that the repair changes get placement estimates, at the
@@ -39,6 +40,47 @@ proc saloum_rr_report { label } {
     report_worst_slack -min -digits 3
     report_tns -digits 3
     report_check_types -max_slew -max_capacitance -violators -max_count 20
+}
+
+# Nets whose extraction comes out in pieces
+# The detailed router can write a net's wire as trees that meet in the layout
+# only where one ends on another's middle. The extraction then gives the net
+# two unjoined parts and leaves some of its pins without parasitics, though
+# the layout joins them: so it did on R48's route for the spare tie net
+# spare_g431_low_0, and the sign-off's parasitics check failed. The static
+# timing's annotation report names such a net's driver.
+proc saloum_rr_split_nets { } {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if { ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $text -> count] } {
+        error "route_repair.tcl: the annotation report has no count of partially annotated drivers"
+    }
+    set nets {}
+    set in_list 0
+    foreach line [split $text "\n"] {
+        if { [regexp {^Found \d+ partially unannotated drivers\.$} $line] } {
+            set in_list 1
+            continue
+        }
+        if { !$in_list || ![regexp {^ (\S.*)$} $line -> driver] } {
+            continue
+        }
+        set pin [get_pins -quiet $driver]
+        if { [llength $pin] != 1 } {
+            error "route_repair.tcl: no single pin $driver for a partially annotated driver"
+        }
+        set net [get_nets -of_objects $pin]
+        if { [llength $net] != 1 } {
+            error "route_repair.tcl: no net on the partially annotated driver $driver"
+        }
+        lappend nets [get_full_name $net]
+    }
+    if { [llength $nets] != $count } {
+        error "route_repair.tcl: the annotation report counts $count partially annotated drivers and names [llength $nets]"
+    }
+    saloum_rr_stamp "[llength $nets] nets extract in pieces: $nets"
+    return $nets
 }
 
 # Signature of every instance: master, origin, orientation and connections
@@ -103,6 +145,7 @@ estimate_parasitics -placement
 write_db $rr_dir/5_2_route_repair_start.odb
 saloum_rr_extract $rr_dir/5_2_route_repair_start.odb $rr_dir/5_2_route_repair_before.spef
 saloum_rr_report "routed, before repair"
+set split_nets [saloum_rr_split_nets]
 
 set before [saloum_rr_signatures]
 source $::env(SALOUM_FLOW)/route_layers.tcl
@@ -400,7 +443,7 @@ proc saloum_rr_legalize { before } {
 }
 
 # Remove the wires of every net that a changed instance touches
-proc saloum_rr_unroute_changed { before } {
+proc saloum_rr_unroute_changed { before {extra_nets {}} } {
     set block [ord::get_db_block]
     set after [saloum_rr_signatures]
     set changed_nets [dict create]
@@ -421,6 +464,9 @@ proc saloum_rr_unroute_changed { before } {
                 dict set changed_nets $net 1
             }
         }
+    }
+    foreach net $extra_nets {
+        dict set changed_nets $net 1
     }
     set rerouted 0
     foreach name [dict keys $changed_nets] {
@@ -495,7 +541,7 @@ proc saloum_rr_route { drt_args } {
 }
 
 saloum_rr_legalize $before
-saloum_rr_unroute_changed $before
+saloum_rr_unroute_changed $before $split_nets
 saloum_rr_route $drt_args
 
 write_db $rr_dir/5_2_route_repair.odb
@@ -577,6 +623,31 @@ for {set round 1} {$round <= $buffer_rounds} {incr round} {
     estimate_parasitics -placement
     saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
     saloum_rr_report "buffer round $round, routed"
+}
+
+# Route again any net that the last extraction still gives in pieces
+# Its wire is removed and routed alone from its guide; each round is routed
+# and extracted again, and what is left is reported for the sign-off to judge.
+set split_rounds 2
+for {set round 1} {$round <= $split_rounds} {incr round} {
+    set split_nets [saloum_rr_split_nets]
+    if { [llength $split_nets] == 0 } {
+        break
+    }
+    set before [saloum_rr_signatures]
+    global_route -start_incremental
+    saloum_rr_unroute_changed $before $split_nets
+    saloum_rr_route $drt_args
+    write_db $rr_dir/5_2_route_repair.odb
+    estimate_parasitics -placement
+    saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
+    saloum_rr_report "split net round $round, routed"
+    if { $round == $split_rounds } {
+        set split_nets [saloum_rr_split_nets]
+        if { [llength $split_nets] > 0 } {
+            saloum_rr_stamp "[llength $split_nets] nets still extract in pieces after $split_rounds rounds"
+        }
+    }
 }
 
 # Report setup and hold through the buffers at the drivers

@@ -188,8 +188,9 @@ gds-xor:
 # The whole block takes hours under the extra rules, so the windows are where
 # earlier runs of the deck found markers: the seam of the metal fill's two
 # rectangles at the notch's height, the block's lower left corner and the
-# Metal1 pin shapes off the grid.
-KIT_DRC_WINDOWS ?= seam:0,1000,2000,1052 corner:0,0,80,80 pins:680,545,750,615
+# Metal1 pin shapes off the grid, at the pin edge of survivor bank 5 and the
+# channel above it.
+KIT_DRC_WINDOWS ?= seam:0,1000,2000,1052 corner:0,0,80,80 pins:680,105,750,175
 KIT_DRC_WORK ?= build/kit_drc/$(FLOW_VARIANT)
 .PHONY: kit-drc-windows check-kit-drc-selftest
 kit-drc-windows:

@@ -186,6 +186,11 @@ export SALOUM_ROUTE_BUFFER_REACH ?= 50
 # rounds -0.341 and -0.347 ns, and the third round's repair_timing stopped with
 # a segmentation fault in its buffer removal; so no round runs by default.
 export SALOUM_ROUTE_TIMING_ROUNDS ?= 0
+# Useful skew at the flip-flops that launch the failing setup paths
+# (useful_skew.tcl): how far (um) a clock pin may reach for an earlier clock
+# net, and passes
+export SALOUM_ROUTE_SKEW_REACH ?= 60
+export SALOUM_ROUTE_SKEW_PASSES ?= 20
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -8,7 +8,8 @@
 # resizes or buffers the drivers that the last extraction finds over their
 # slew or capacitance limits, in at most two rounds, each routed and extracted
 # again, routes again any net that the extraction gives in pieces, and reports
-# what is left.
+# what is left. Ahead of the buffer rounds, useful_skew.tcl moves the clock
+# pins of the flip-flops that launch the failing setup paths up the tree.
 #
 # Each corner reads the extraction with the sign-off's capacitance scale
 # (corner_rc.tcl). Nets that the repair changes get placement estimates, at the
@@ -590,6 +591,10 @@ for {set round 1} {$round <= $::env(SALOUM_ROUTE_TIMING_ROUNDS)} {incr round} {
     saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
     saloum_rr_report "timing round $round, routed"
 }
+
+# Move the clock pins of the flip-flops that launch the failing setup paths
+# up the tree, then repair hold, route and extract again (useful_skew.tcl)
+source $::env(SALOUM_FLOW)/useful_skew.tcl
 
 # Resize or buffer the drivers that still violate after the incremental route
 # The route of a changed net can run longer than its placement estimate: R30

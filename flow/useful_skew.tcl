@@ -1,0 +1,290 @@
+# Useful skew at the launch of the failing setup paths
+#
+# Sourced by route_repair.tcl after its setup repair, on the repaired routes'
+# extraction, with the procedures of route_repair.tcl defined. On R49's final
+# extraction the worst twenty paths to each of the 78 failing endpoints
+# (-0.165 ns) started at 13 flip-flops, 10 of them the compare-select loop's
+# operand registers; the data into each of these ten had 0.13 to 0.33 ns of
+# slack where its own worst path out missed by 0.03 to 0.17 ns. Such a
+# flip-flop launches earlier when its clock pin leaves its leaf net for a net
+# of the same tree that switches earlier: the net that feeds its leaf buffer
+# takes that buffer's delay (about 0.13 ns on R49's loop tree) out of its
+# clock path.
+#
+# The worst ten paths to each failing endpoint name their launching flip-flops.
+# For each, worst first, the clock pin tries the nearest six nets of its own
+# tree that have a pin within SALOUM_ROUTE_SKEW_REACH um, fewer than 8 loads
+# (the kit's fanout limit) and a driver that switches more than 0.02 ns before
+# the flip-flop's clock pin does. The best of these stays where the worst setup
+# slack, or with the same worst slack the total negative slack, gets better on
+# the corners' parasitics (the moved pin's nets get placement estimates until
+# routed); otherwise the pin goes back to its leaf. The passes read the paths
+# again after each, since the next worst paths start elsewhere. Hold is
+# repaired afterwards, then the changed cells are legalized, their nets routed
+# and the design extracted. A leaf net left without loads keeps its buffer.
+
+# The net that feeds the clock buffer driving this net, or "" where the net is
+# not driven by a buffer of the clock tree whose input is a clock net
+proc saloum_us_parent_net { net } {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            lappend drivers $iterm
+        }
+    }
+    if { [llength $drivers] != 1 || [llength [$net getBTerms]] != 0 } {
+        return ""
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        return ""
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+        return ""
+    }
+    set parent [$input getNet]
+    if { $parent eq "NULL" || [$parent getSigType] ne "CLOCK" } {
+        return ""
+    }
+    return $parent
+}
+
+# Loads of a net as the kit's fanout limit counts them, antenna diodes aside
+proc saloum_us_loads { net } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] } {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Flip-flops that launch the worst paths to the failing setup endpoints, worst first
+proc saloum_us_launchers { } {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max 0] {
+        set start [get_property $path startpoint]
+        set cell [get_cells -of_objects $start]
+        if { $cell eq "" } {
+            continue
+        }
+        # The database's name, whose brackets are escaped
+        set name [[sta::sta_to_db_inst $cell] getName]
+        set slack [get_property $path slack]
+        if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
+            dict set worst $name $slack
+        }
+    }
+    set launchers {}
+    foreach {name slack} [lsort -stride 2 -index 1 -real [dict get $worst]] {
+        set inst [[ord::get_db_block] findInst $name]
+        if { $inst eq "NULL" || ![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]] } {
+            continue
+        }
+        lappend launchers $name
+    }
+    return $launchers
+}
+
+# The timing graph's pin of a database pin (its names leave brackets unescaped)
+proc saloum_us_sta_pin { iterm } {
+    set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+        error "useful_skew.tcl: no pin $name in the timing graph"
+    }
+    return $pin
+}
+
+proc saloum_us_move { iterm from to } {
+    set pin [saloum_us_sta_pin $iterm]
+    disconnect_pin [get_nets [$from getName]] $pin
+    connect_pin [get_nets [$to getName]] $pin
+}
+
+# Better when the worst slack rises, or stays and the total rises
+proc saloum_us_better { w0 t0 w1 t1 } {
+    return [expr { $w1 > $w0 + 1e-13 || ($w1 > $w0 - 1e-13 && $t1 > $t0 + 1e-13) }]
+}
+
+# The kit's fanout limit, which the clock tree keeps too
+set ::saloum_us_fanout_limit 8
+
+# The net at the top of a clock net's chain of buffers (the clock's own net)
+proc saloum_us_root { net } {
+    for {set steps 0} {$steps < 64} {incr steps} {
+        set parent [saloum_us_parent_net $net]
+        if { $parent eq "" } {
+            return [$net getName]
+        }
+        set net $parent
+    }
+    error "useful_skew.tcl: no root above [$net getName] within 64 buffers"
+}
+
+# Centre of an instance, in database units
+proc saloum_us_centre { inst } {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Every net that a buffer of a clock tree drives: root, driver pin and the
+# centres of its driver and loads
+proc saloum_us_tree_nets { } {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if { [$net getSigType] ne "CLOCK" || [saloum_us_parent_net $net] eq "" } {
+            continue
+        }
+        set driver ""
+        set centres {}
+        foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+                set driver $iterm
+            }
+            lappend centres [saloum_us_centre [$iterm getInst]]
+        }
+        dict set nets [$net getName] [list [saloum_us_root $net] $driver $centres]
+    }
+    return $nets
+}
+
+# Clock nets that could clock a flip-flop earlier: the same clock's tree, a pin
+# within reach, room under the fanout limit, and a driver whose output switches
+# earlier than the flip-flop's clock pin; the nearest few
+proc saloum_us_targets { tree_nets inst reach count } {
+    set clock [$inst findITerm CLK]
+    set current [[$clock getNet] getName]
+    if { ![dict exists $tree_nets $current] } {
+        return {}
+    }
+    set root [lindex [dict get $tree_nets $current] 0]
+    set arrival [get_property [saloum_us_sta_pin $clock] arrival_max_rise]
+    lassign [saloum_us_centre $inst] x0 y0
+    set limit [expr { $reach * [[ord::get_db_block] getDbUnitsPerMicron] }]
+    set found {}
+    dict for {name record} $tree_nets {
+        lassign $record net_root driver centres
+        if { $name eq $current || $net_root ne $root } {
+            continue
+        }
+        set distance ""
+        foreach centre $centres {
+            lassign $centre x y
+            set d [expr { abs($x - $x0) + abs($y - $y0) }]
+            if { $distance eq "" || $d < $distance } {
+                set distance $d
+            }
+        }
+        if { $distance > $limit } {
+            continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if { [saloum_us_loads $net] >= $::saloum_us_fanout_limit } {
+            continue
+        }
+        set driver_arrival [get_property [saloum_us_sta_pin $driver] arrival_max_rise]
+        if { $driver_arrival > $arrival - 0.02 } {
+            continue
+        }
+        lappend found [list $distance $name]
+    }
+    set targets {}
+    foreach item [lrange [lsort -index 0 -integer $found] 0 [expr {$count - 1}]] {
+        lappend targets [lindex $item 1]
+    }
+    return $targets
+}
+
+proc saloum_us_moves { reach passes } {
+    set block [ord::get_db_block]
+    set tree_nets [saloum_us_tree_nets]
+    saloum_rr_stamp "[dict size $tree_nets] clock nets driven by buffers of a tree"
+    set moved [dict create]
+    set rejected [dict create]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set kept 0
+        set launchers [saloum_us_launchers]
+        foreach name $launchers {
+            if { [dict exists $rejected $name] } {
+                continue
+            }
+            set inst [$block findInst $name]
+            set clock [$inst findITerm CLK]
+            set leaf [$clock getNet]
+            set w0 [sta::worst_slack_cmd max]
+            set t0 [sta::total_negative_slack_cmd max]
+            set net $leaf
+            set best ""
+            foreach target [saloum_us_targets $tree_nets $inst $reach 6] {
+                set target_net [$block findNet $target]
+                saloum_us_move $clock $net $target_net
+                set net $target_net
+                set w1 [sta::worst_slack_cmd max]
+                set t1 [sta::total_negative_slack_cmd max]
+                if { [saloum_us_better $w0 $t0 $w1 $t1] } {
+                    set best $target_net
+                    set w0 $w1
+                    set t0 $t1
+                }
+            }
+            if { $best eq "" } {
+                if { [$net getName] ne [$leaf getName] } {
+                    saloum_us_move $clock $net $leaf
+                }
+                dict set rejected $name 1
+                continue
+            }
+            if { [$best getName] ne [$net getName] } {
+                saloum_us_move $clock $net $best
+            }
+            set origin [expr { [dict exists $moved $name] ? [lindex [dict get $moved $name] 0] : [$leaf getName] }]
+            dict set moved $name [list $origin [$best getName]]
+            incr kept
+            saloum_rr_stamp "skew pass $pass: $name/CLK from $origin to [$best getName]: worst setup [format %.4f [expr {$w0 * 1e9}]] ns, total [format %.3f [expr {$t0 * 1e9}]] ns"
+        }
+        saloum_rr_stamp "skew pass $pass: [llength $launchers] launching flip-flops read, $kept moved"
+        if { $kept == 0 } {
+            break
+        }
+    }
+    return $moved
+}
+
+saloum_rr_stamp "useful skew at the launching flip-flops"
+set skew_before [saloum_rr_signatures]
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES)]
+saloum_rr_stamp "[dict size $skew_moved] clock pins moved up the tree"
+if { [dict size $skew_moved] > 0 } {
+    saloum_rr_report "useful skew, changed nets estimated"
+    saloum_rr_stamp "repair_timing -hold after the clock moves"
+    repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose
+    saloum_rr_report "useful skew and hold repair, changed nets estimated"
+    saloum_rr_legalize $skew_before
+    saloum_rr_unroute_changed $skew_before
+    saloum_rr_route $drt_args
+    write_db $rr_dir/5_2_route_repair.odb
+    estimate_parasitics -placement
+    saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
+    saloum_rr_report "useful skew, routed"
+    dict for {name move} $skew_moved {
+        report_checks -path_delay max -through [saloum_us_sta_pin [[$block findInst $name] findITerm Q]] \
+            -format end -digits 3
+    }
+} else {
+    global_route -end_incremental
+    foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "LOCKED" } {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}

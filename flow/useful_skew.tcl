@@ -12,16 +12,19 @@
 # clock path.
 #
 # The worst ten paths to each failing endpoint name their launching flip-flops.
-# For each, worst first, the clock pin tries the nearest six nets of its own
-# tree that have a pin within SALOUM_ROUTE_SKEW_REACH um, fewer than 8 loads
+# For each, worst first, the clock pin tries up to eight nets of its own tree,
+# spread over the advances on offer, that have a pin within
+# SALOUM_ROUTE_SKEW_REACH um, fewer than 8 loads
 # (the kit's fanout limit) and a driver that switches more than 0.02 ns before
 # the flip-flop's clock pin does. The best of these stays where the worst setup
 # slack, or with the same worst slack the total negative slack, gets better on
 # the corners' parasitics (the moved pin's nets get placement estimates until
 # routed); otherwise the pin goes back to its leaf. The passes read the paths
-# again after each, since the next worst paths start elsewhere. Hold is
-# repaired afterwards, then the changed cells are legalized, their nets routed
-# and the design extracted. A leaf net left without loads keeps its buffer.
+# again after each, since the next worst paths start elsewhere. Then each cell
+# on the worst path to a failing endpoint tries its next stronger size, kept on
+# the same rule (saloum_us_upsize). Hold is repaired afterwards, then the
+# changed cells are legalized, their nets routed and the design extracted. A
+# leaf net left without loads keeps its buffer.
 
 # The net that feeds the clock buffer driving this net, or "" where the net is
 # not driven by a buffer of the clock tree whose input is a clock net
@@ -154,7 +157,7 @@ proc saloum_us_tree_nets { } {
 
 # Clock nets that could clock a flip-flop earlier: the same clock's tree, a pin
 # within reach, room under the fanout limit, and a driver whose output switches
-# earlier than the flip-flop's clock pin; the nearest few
+# earlier than the flip-flop's clock pin; a few, spread over the advances
 proc saloum_us_targets { tree_nets inst reach count } {
     set clock [$inst findITerm CLK]
     set current [[$clock getNet] getName]
@@ -190,13 +193,20 @@ proc saloum_us_targets { tree_nets inst reach count } {
         if { $driver_arrival > $arrival - 0.02 } {
             continue
         }
-        lappend found [list $distance $name]
+        lappend found [list $driver_arrival $name]
+    }
+    # Spread the tries over the advances on offer, the earliest and the latest among them
+    set found [lsort -index 0 -real $found]
+    set total [llength $found]
+    if { $total <= $count } {
+        return [lmap item $found {lindex $item 1}]
     }
     set targets {}
-    foreach item [lrange [lsort -index 0 -integer $found] 0 [expr {$count - 1}]] {
-        lappend targets [lindex $item 1]
+    for {set i 0} {$i < $count} {incr i} {
+        set index [expr { int(round($i * ($total - 1) / double($count - 1))) }]
+        lappend targets [lindex $found $index 1]
     }
-    return $targets
+    return [lsort -unique $targets]
 }
 
 proc saloum_us_moves { reach passes } {
@@ -204,14 +214,10 @@ proc saloum_us_moves { reach passes } {
     set tree_nets [saloum_us_tree_nets]
     saloum_rr_stamp "[dict size $tree_nets] clock nets driven by buffers of a tree"
     set moved [dict create]
-    set rejected [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set kept 0
         set launchers [saloum_us_launchers]
         foreach name $launchers {
-            if { [dict exists $rejected $name] } {
-                continue
-            }
             set inst [$block findInst $name]
             set clock [$inst findITerm CLK]
             set leaf [$clock getNet]
@@ -219,7 +225,7 @@ proc saloum_us_moves { reach passes } {
             set t0 [sta::total_negative_slack_cmd max]
             set net $leaf
             set best ""
-            foreach target [saloum_us_targets $tree_nets $inst $reach 6] {
+            foreach target [saloum_us_targets $tree_nets $inst $reach 8] {
                 set target_net [$block findNet $target]
                 saloum_us_move $clock $net $target_net
                 set net $target_net
@@ -235,7 +241,6 @@ proc saloum_us_moves { reach passes } {
                 if { [$net getName] ne [$leaf getName] } {
                     saloum_us_move $clock $net $leaf
                 }
-                dict set rejected $name 1
                 continue
             }
             if { [$best getName] ne [$net getName] } {
@@ -254,6 +259,85 @@ proc saloum_us_moves { reach passes } {
     return $moved
 }
 
+# The same cell's next stronger size in the library, or ""
+proc saloum_us_stronger { master } {
+    if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> stem drive] } {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells ${stem}_*] {
+        set name [get_name $cell]
+        if { [regexp "^${stem}_(\\d+)\$" $name -> size] && $size > $drive
+             && ($best eq "" || $size < $best_size) } {
+            set best $name
+            set best_size $size
+        }
+    }
+    return $best
+}
+
+# Give the cells on the failing paths their next stronger size where that
+# helps, as the moves above are judged
+# On R48's final extraction one size up along the failing paths took setup
+# from -0.165 to -0.123 ns (85 cells), on the extracted wires of the cells
+# before; the new sizes move only where legalization must.
+proc saloum_us_upsize { passes } {
+    set block [ord::get_db_block]
+    set tried [dict create]
+    set resized [dict create]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -of_objects [get_property $point pin]]
+                set inst [sta::sta_to_db_inst $cell]
+                set name [$inst getName]
+                if { [dict exists $tried $name] } {
+                    continue
+                }
+                dict set tried $name 1
+                if { [$inst isDoNotTouch] || [string match spare_* $name] } {
+                    continue
+                }
+                set clocked 0
+                foreach iterm [$inst getITerms] {
+                    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                         && [[$iterm getNet] getSigType] eq "CLOCK" } {
+                        set clocked 1
+                    }
+                }
+                set stronger [saloum_us_stronger [[$inst getMaster] getName]]
+                if { !$clocked && $stronger ne "" } {
+                    lappend candidates [list $name $cell $stronger]
+                }
+            }
+        }
+        set kept 0
+        foreach candidate $candidates {
+            lassign $candidate name cell stronger
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            set w0 [sta::worst_slack_cmd max]
+            set t0 [sta::total_negative_slack_cmd max]
+            replace_cell $cell $stronger
+            set w1 [sta::worst_slack_cmd max]
+            set t1 [sta::total_negative_slack_cmd max]
+            if { [saloum_us_better $w0 $t0 $w1 $t1] } {
+                dict set resized $name [list $master $stronger]
+                incr kept
+            } else {
+                replace_cell $cell $master
+            }
+        }
+        saloum_rr_stamp "sizing pass $pass: [llength $candidates] cells tried, $kept resized: worst setup [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, total [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+        if { $kept == 0 } {
+            break
+        }
+    }
+    return $resized
+}
+
 saloum_rr_stamp "useful skew at the launching flip-flops"
 set skew_before [saloum_rr_signatures]
 global_route -start_incremental
@@ -263,8 +347,10 @@ foreach inst [$block getInsts] {
     }
 }
 set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES)]
-saloum_rr_stamp "[dict size $skew_moved] clock pins moved up the tree"
-if { [dict size $skew_moved] > 0 } {
+saloum_rr_stamp "[dict size $skew_moved] clock pins moved to earlier nets"
+set skew_resized [saloum_us_upsize 3]
+saloum_rr_stamp "[dict size $skew_resized] cells on failing paths resized"
+if { [dict size $skew_moved] + [dict size $skew_resized] > 0 } {
     saloum_rr_report "useful skew, changed nets estimated"
     saloum_rr_stamp "repair_timing -hold after the clock moves"
     repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose

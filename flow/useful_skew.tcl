@@ -11,7 +11,9 @@
 # takes that buffer's delay (about 0.13 ns on R49's loop tree) out of its
 # clock path.
 #
-# The worst ten paths to each failing endpoint name their launching flip-flops.
+# The worst ten paths to each endpoint that fails, or meets by less than the
+# repair's setup margin (SALOUM_ROUTE_SETUP_MARGIN), name their launching
+# flip-flops.
 # For each, worst first, the clock pin tries up to eight nets of its own tree,
 # spread over the advances on offer, that have a pin within
 # SALOUM_ROUTE_SKEW_REACH um, fewer than 8 loads
@@ -64,11 +66,11 @@ proc saloum_us_loads { net } {
     return $loads
 }
 
-# Flip-flops that launch the worst paths to the failing setup endpoints, worst first
-proc saloum_us_launchers { } {
+# Flip-flops that launch the worst paths to the endpoints within the margin, worst first
+proc saloum_us_launchers { margin } {
     set worst [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max 0] {
+                      -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $margin] {
         set start [get_property $path startpoint]
         set cell [get_cells -of_objects $start]
         if { $cell eq "" } {
@@ -209,14 +211,14 @@ proc saloum_us_targets { tree_nets inst reach count } {
     return [lsort -unique $targets]
 }
 
-proc saloum_us_moves { reach passes } {
+proc saloum_us_moves { reach passes margin } {
     set block [ord::get_db_block]
     set tree_nets [saloum_us_tree_nets]
     saloum_rr_stamp "[dict size $tree_nets] clock nets driven by buffers of a tree"
     set moved [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set kept 0
-        set launchers [saloum_us_launchers]
+        set launchers [saloum_us_launchers $margin]
         foreach name $launchers {
             set inst [$block findInst $name]
             set clock [$inst findITerm CLK]
@@ -281,14 +283,14 @@ proc saloum_us_stronger { master } {
 # On R48's final extraction one size up along the failing paths took setup
 # from -0.165 to -0.123 ns (85 cells), on the extracted wires of the cells
 # before; the new sizes move only where legalization must.
-proc saloum_us_upsize { passes } {
+proc saloum_us_upsize { passes margin } {
     set block [ord::get_db_block]
     set tried [dict create]
     set resized [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set candidates {}
         foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max 0] {
+                          -endpoint_path_count 1 -slack_max $margin] {
             foreach point [get_property $path points] {
                 set cell [get_cells -of_objects [get_property $point pin]]
                 set inst [sta::sta_to_db_inst $cell]
@@ -346,9 +348,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES)]
+set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES) \
+                    $::env(SALOUM_ROUTE_SETUP_MARGIN)]
 saloum_rr_stamp "[dict size $skew_moved] clock pins moved to earlier nets"
-set skew_resized [saloum_us_upsize 3]
+set skew_resized [saloum_us_upsize 3 $::env(SALOUM_ROUTE_SETUP_MARGIN)]
 saloum_rr_stamp "[dict size $skew_resized] cells on failing paths resized"
 if { [dict size $skew_moved] + [dict size $skew_resized] > 0 } {
     saloum_rr_report "useful skew, changed nets estimated"

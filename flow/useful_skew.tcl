@@ -19,8 +19,9 @@
 # SALOUM_ROUTE_SKEW_REACH um, fewer than 8 loads
 # (the kit's fanout limit) and a driver that switches more than 0.02 ns before
 # the flip-flop's clock pin does. The best of these stays where the worst setup
-# slack, or with the same worst slack the total negative slack, gets better on
-# the corners' parasitics (the moved pin's nets get placement estimates until
+# slack, or with the same worst slack the total negative slack, gets better,
+# and the worst hold slack stays met (or no worse where it was not), on the
+# corners' parasitics (the moved pin's nets get placement estimates until
 # routed); otherwise the pin goes back to its leaf. The passes read the paths
 # again after each, since the next worst paths start elsewhere. Then each cell
 # on the worst path to a failing endpoint tries its next stronger size, kept on
@@ -225,6 +226,7 @@ proc saloum_us_moves { reach passes margin } {
             set leaf [$clock getNet]
             set w0 [sta::worst_slack_cmd max]
             set t0 [sta::total_negative_slack_cmd max]
+            set hold_floor [expr { min([sta::worst_slack_cmd min], 0.0) }]
             set net $leaf
             set best ""
             foreach target [saloum_us_targets $tree_nets $inst $reach 8] {
@@ -233,7 +235,8 @@ proc saloum_us_moves { reach passes margin } {
                 set net $target_net
                 set w1 [sta::worst_slack_cmd max]
                 set t1 [sta::total_negative_slack_cmd max]
-                if { [saloum_us_better $w0 $t0 $w1 $t1] } {
+                if { [saloum_us_better $w0 $t0 $w1 $t1]
+                     && [sta::worst_slack_cmd min] >= $hold_floor - 1e-13 } {
                     set best $target_net
                     set w0 $w1
                     set t0 $t1

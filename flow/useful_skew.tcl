@@ -20,14 +20,18 @@
 # (the kit's fanout limit) and a driver that switches more than 0.02 ns before
 # the flip-flop's clock pin does. The best of these stays where the worst setup
 # slack, or with the same worst slack the total negative slack, gets better,
-# and the worst hold slack stays met (or no worse where it was not), on the
-# corners' parasitics (the moved pin's nets get placement estimates until
+# and the worst hold slack stays at the repair's hold margin
+# (SALOUM_ROUTE_HOLD_MARGIN) or no worse than it was, on the corners'
+# parasitics (the moved pin's nets get placement estimates until
 # routed); otherwise the pin goes back to its leaf. The passes read the paths
 # again after each, since the next worst paths start elsewhere. Then each cell
 # on the worst path to a failing endpoint tries its next stronger size, kept on
-# the same rule (saloum_us_upsize). Hold is repaired afterwards, then the
-# changed cells are legalized, their nets routed and the design extracted. A
-# leaf net left without loads keeps its buffer.
+# the same rule (saloum_us_upsize). The changed cells are then legalized, their
+# nets routed and the design extracted. A leaf net left without loads keeps its
+# buffer. No hold repair follows: repair_timing stops with EST-0104
+# (inconsistent parasitics state) after any netlist change made outside the
+# resizer, by connect_pin, by the database or by replace_cell alike (R51), so
+# the moves and sizes keep hold themselves.
 
 # The net that feeds the clock buffer driving this net, or "" where the net is
 # not driven by a buffer of the clock tree whose input is a clock net
@@ -212,7 +216,7 @@ proc saloum_us_targets { tree_nets inst reach count } {
     return [lsort -unique $targets]
 }
 
-proc saloum_us_moves { reach passes margin } {
+proc saloum_us_moves { reach passes margin hold_margin } {
     set block [ord::get_db_block]
     set tree_nets [saloum_us_tree_nets]
     saloum_rr_stamp "[dict size $tree_nets] clock nets driven by buffers of a tree"
@@ -226,7 +230,7 @@ proc saloum_us_moves { reach passes margin } {
             set leaf [$clock getNet]
             set w0 [sta::worst_slack_cmd max]
             set t0 [sta::total_negative_slack_cmd max]
-            set hold_floor [expr { min([sta::worst_slack_cmd min], 0.0) }]
+            set hold_floor [expr { min([sta::worst_slack_cmd min], $hold_margin) }]
             set net $leaf
             set best ""
             foreach target [saloum_us_targets $tree_nets $inst $reach 8] {
@@ -286,7 +290,7 @@ proc saloum_us_stronger { master } {
 # On R48's final extraction one size up along the failing paths took setup
 # from -0.165 to -0.123 ns (85 cells), on the extracted wires of the cells
 # before; the new sizes move only where legalization must.
-proc saloum_us_upsize { passes margin } {
+proc saloum_us_upsize { passes margin hold_margin } {
     set block [ord::get_db_block]
     set tried [dict create]
     set resized [dict create]
@@ -325,10 +329,12 @@ proc saloum_us_upsize { passes margin } {
             set master [[$inst getMaster] getName]
             set w0 [sta::worst_slack_cmd max]
             set t0 [sta::total_negative_slack_cmd max]
+            set hold_floor [expr { min([sta::worst_slack_cmd min], $hold_margin) }]
             replace_cell $cell $stronger
             set w1 [sta::worst_slack_cmd max]
             set t1 [sta::total_negative_slack_cmd max]
-            if { [saloum_us_better $w0 $t0 $w1 $t1] } {
+            if { [saloum_us_better $w0 $t0 $w1 $t1]
+                 && [sta::worst_slack_cmd min] >= $hold_floor - 1e-13 } {
                 dict set resized $name [list $master $stronger]
                 incr kept
             } else {
@@ -352,15 +358,15 @@ foreach inst [$block getInsts] {
     }
 }
 set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES) \
-                    $::env(SALOUM_ROUTE_SETUP_MARGIN)]
+                    $::env(SALOUM_ROUTE_SETUP_MARGIN) $::env(SALOUM_ROUTE_HOLD_MARGIN)]
 saloum_rr_stamp "[dict size $skew_moved] clock pins moved to earlier nets"
-set skew_resized [saloum_us_upsize 3 $::env(SALOUM_ROUTE_SETUP_MARGIN)]
+set skew_resized [saloum_us_upsize 3 $::env(SALOUM_ROUTE_SETUP_MARGIN) $::env(SALOUM_ROUTE_HOLD_MARGIN)]
 saloum_rr_stamp "[dict size $skew_resized] cells on failing paths resized"
 if { [dict size $skew_moved] + [dict size $skew_resized] > 0 } {
     saloum_rr_report "useful skew, changed nets estimated"
-    saloum_rr_stamp "repair_timing -hold after the clock moves"
-    repair_timing -hold -hold_margin $::env(SALOUM_ROUTE_HOLD_MARGIN) {*}$footprint -verbose
-    saloum_rr_report "useful skew and hold repair, changed nets estimated"
+    # Estimate every net again, so that the routing steps below start from a
+    # consistent parasitics state; the extraction after routing replaces it.
+    estimate_parasitics -placement
     saloum_rr_legalize $skew_before
     saloum_rr_unroute_changed $skew_before
     saloum_rr_route $drt_args

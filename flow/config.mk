@@ -191,6 +191,8 @@ export SALOUM_ROUTE_TIMING_ROUNDS ?= 0
 # net, and passes
 export SALOUM_ROUTE_SKEW_REACH ?= 60
 export SALOUM_ROUTE_SKEW_PASSES ?= 20
+# Rounds of useful skew, each routed and extracted before the next
+export SALOUM_ROUTE_SKEW_ROUNDS ?= 2
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

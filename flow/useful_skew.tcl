@@ -349,21 +349,40 @@ proc saloum_us_upsize { passes margin hold_margin } {
     return $resized
 }
 
-saloum_rr_stamp "useful skew at the launching flip-flops"
-set skew_before [saloum_rr_signatures]
-global_route -start_incremental
-foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-        $inst setPlacementStatus LOCKED
+# Each round moves and sizes on the last extraction, then routes and extracts
+# again; the next round starts from that extraction. In R51 the first round's
+# estimate read +0.010 ns and its routed extraction -0.084 ns: a moved pin's
+# wire to its new net is left out of the trial, and the upper nets that took
+# several moved pins switch later than the trials saw.
+for {set skew_round 1} {$skew_round <= $::env(SALOUM_ROUTE_SKEW_ROUNDS)} {incr skew_round} {
+    set worst [sta::worst_slack_cmd max]
+    if { $worst >= $::env(SALOUM_ROUTE_SETUP_MARGIN) * 1e-9 } {
+        saloum_rr_stamp "useful skew round $skew_round: setup meets the margin ([format %.3f [expr {$worst * 1e9}]] ns)"
+        break
     }
-}
-set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES) \
-                    $::env(SALOUM_ROUTE_SETUP_MARGIN) $::env(SALOUM_ROUTE_HOLD_MARGIN)]
-saloum_rr_stamp "[dict size $skew_moved] clock pins moved to earlier nets"
-set skew_resized [saloum_us_upsize 3 $::env(SALOUM_ROUTE_SETUP_MARGIN) $::env(SALOUM_ROUTE_HOLD_MARGIN)]
-saloum_rr_stamp "[dict size $skew_resized] cells on failing paths resized"
-if { [dict size $skew_moved] + [dict size $skew_resized] > 0 } {
-    saloum_rr_report "useful skew, changed nets estimated"
+    saloum_rr_stamp "useful skew round $skew_round at the launching flip-flops"
+    set skew_before [saloum_rr_signatures]
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "PLACED" } {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set skew_moved [saloum_us_moves $::env(SALOUM_ROUTE_SKEW_REACH) $::env(SALOUM_ROUTE_SKEW_PASSES) \
+                        $::env(SALOUM_ROUTE_SETUP_MARGIN) $::env(SALOUM_ROUTE_HOLD_MARGIN)]
+    saloum_rr_stamp "[dict size $skew_moved] clock pins moved to earlier nets"
+    set skew_resized [saloum_us_upsize 3 $::env(SALOUM_ROUTE_SETUP_MARGIN) $::env(SALOUM_ROUTE_HOLD_MARGIN)]
+    saloum_rr_stamp "[dict size $skew_resized] cells on failing paths resized"
+    if { [dict size $skew_moved] + [dict size $skew_resized] == 0 } {
+        global_route -end_incremental
+        foreach inst [$block getInsts] {
+            if { [$inst getPlacementStatus] eq "LOCKED" } {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        break
+    }
+    saloum_rr_report "useful skew round $skew_round, changed nets estimated"
     # Estimate every net again, so that the routing steps below start from a
     # consistent parasitics state; the extraction after routing replaces it.
     estimate_parasitics -placement
@@ -373,16 +392,9 @@ if { [dict size $skew_moved] + [dict size $skew_resized] > 0 } {
     write_db $rr_dir/5_2_route_repair.odb
     estimate_parasitics -placement
     saloum_rr_extract $rr_dir/5_2_route_repair.odb $rr_dir/5_2_route_repair_after.spef
-    saloum_rr_report "useful skew, routed"
+    saloum_rr_report "useful skew round $skew_round, routed"
     dict for {name move} $skew_moved {
         report_checks -path_delay max -through [saloum_us_sta_pin [[$block findInst $name] findITerm Q]] \
             -format end -digits 3
-    }
-} else {
-    global_route -end_incremental
-    foreach inst [$block getInsts] {
-        if { [$inst getPlacementStatus] eq "LOCKED" } {
-            $inst setPlacementStatus PLACED
-        }
     }
 }

@@ -192,7 +192,9 @@ export SALOUM_ROUTE_TIMING_ROUNDS ?= 0
 export SALOUM_ROUTE_SKEW_REACH ?= 60
 export SALOUM_ROUTE_SKEW_PASSES ?= 20
 # Rounds of useful skew, each routed and extracted before the next
-export SALOUM_ROUTE_SKEW_ROUNDS ?= 2
+# In R51 a second round's estimate read -0.051 ns and its routed extraction
+# -0.098 ns, after the first round's -0.084 ns, so one round runs.
+export SALOUM_ROUTE_SKEW_ROUNDS ?= 1
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -226,7 +226,7 @@ The buffer adds about 0.33 ns at slow, since it drives 91 fF of pin and wire.
      - 0.196 to 0.213
      - 0.274
 
-The table is R17's, from R13's database. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
+The table is R17's, from R13's database. In R51 (release 1.5) the sign-off read a mean arrival of 2.078 ns for ``clk_core`` and 0.412 ns for ``clk_csr`` at slow, 1.317 and 0.260 ns at typical and 0.898 and 0.171 ns at fast, and a clock skew of 1.052 ns, which holds the useful skew that the routed repair gives 47 of the loop's and ``bm_unit``'s launching flip-flops; the own clock-tree check on its final extraction read ``clk_core`` at its registers from 1.351 to 2.403 ns at slow and from 0.578 to 1.071 ns at fast, and ``clk_csr`` from 0.409 to 0.415 ns at slow. R51's hand-off views were not written; the views below are R46's. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.

@@ -385,6 +385,9 @@ The tree is built with leaf clusters of at most eight sinks, since the library's
 It has fourteen macro clock sinks: ``A_CLK`` and ``B_CLK`` of each two-port macro, which share a leaf cluster, and ``A_CLK`` of each survivor macro.
 The BIST clocks are tied in the wrappers.
 ``clk_csr`` has its own small tree at the south edge.
+After routing, the routed repair gives an earlier clock to the flip-flops that launch the setup paths which fail or meet by less than its margin, where their own inputs have slack to spare (``flow/useful_skew.tcl``).
+Such a clock pin moves to a net of its own tree that switches earlier, within 60 um and under the fanout limit of 8, and the move stays only where setup gets better and hold stays met; the changed nets are then routed again.
+So the compare-select loop's registers no longer share one insertion delay by design; the own clock-tree check reports their skew.
 
 Metal1 follow-pins run horizontally.
 Horizontal Metal5 stripes cross the standard-cell rows and, as a macro grid, the SRAMs' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).

@@ -353,7 +353,9 @@ proc saloum_us_upsize { passes margin hold_margin } {
 # again; the next round starts from that extraction. In R51 the first round's
 # estimate read +0.010 ns and its routed extraction -0.084 ns: a moved pin's
 # wire to its new net is left out of the trial, and the upper nets that took
-# several moved pins switch later than the trials saw.
+# several moved pins switch later than the trials saw. A second round from
+# that extraction estimated -0.051 ns and routed -0.098 ns, so the flow runs
+# one round (SALOUM_ROUTE_SKEW_ROUNDS).
 for {set skew_round 1} {$skew_round <= $::env(SALOUM_ROUTE_SKEW_ROUNDS)} {incr skew_round} {
     set worst [sta::worst_slack_cmd max]
     if { $worst >= $::env(SALOUM_ROUTE_SETUP_MARGIN) * 1e-9 } {

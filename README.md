@@ -5,19 +5,20 @@ It matches both transmit paths to the two principal Laurent pulses, holds the fi
 It is one flat block, `saloum_det`, in IHP SG13G2 with ten SRAM macros in an L-shaped outline of 2,000 by 1,710 um.
 The second stepping rounds the residual feedback term and adds a sticky overrun bit, as a metal-only change of the base's spare cells.
 
-![Routed layout of R49: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
+![Routed layout of R51: macros in yellow, spare groups in red, signal pins in green](doc/layout.png)
 
 Test command: `make -j2 ci`
 
 ## Releases
 
-Release 1.4 is commit 67cb469; its figures come from R49, which ran the body of `make signoff` on that commit from the fill stage, on R48's results through detailed routing, whose files equal the commit's (record `runs/r49_banks_corner_release_build.rst`).
-It places the survivor banks at the block's south-west corner, where the compare-select loop comes closer together, and the routed repair routes again any net that the extraction gives in pieces.
-Neither revision is signed off. Both read SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.165 ns on 78 endpoints in the base and -0.166 ns on 78 in the respin, all in the compare-select loop.
-Every other sign-off check passes in both revisions, and every own check passes.
-Against release 1.3 (commit 46812db, R46 in one piece: -0.304 ns on 262 endpoints) both revisions gained 0.139 ns.
-A one-piece build of commit 67cb469 was started and stopped in its tree stage; its placement repeated R48's to the last digit.
+Release 1.5 is commit 2e7a7ba; its figures come from R51, which ran that commit's flow on R48's results through detailed routing (whose files equal the commit's), in parts that its record lists (record `runs/r51_useful_skew.rst`).
+The routed repair now gives an earlier clock to the flip-flops that launch the failing setup paths where their own inputs have slack to spare, moving each clock pin to a nearby net of its own tree that switches earlier, and sizes cells up along those paths (`flow/useful_skew.tcl`).
+Neither revision is signed off. The base reads SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.070 ns on 12 endpoints (TNS -0.24 ns), all in the compare-select loop; the respin reads SIGNOFF OPEN on the same check alone, -0.066 ns on 12 endpoints (TNS -0.21 ns), the base's loop.
+Every other sign-off check passes in both revisions, and every own check of the base passes; the respin's own checks (base-layer XOR, scan, reset, clock tree, spares, density) were still running when this commit was made, so R49's respin rows for them stand unread for R51.
+Against release 1.4 (commit 67cb469, R49: -0.165 ns on 78 endpoints) the base gained 0.095 ns.
+No one-piece build of commit 2e7a7ba has run: its routed repair stopped once in its hold repair (EST-0104) and was continued in sessions of its own from its saved databases.
 
+Release 1.4 was commit 67cb469 (R49, -0.165 ns on 78 endpoints in both revisions).
 Release 1.3 was commit 46812db (R45, and R46 in one piece).
 The builds between releases 1.2 and 1.3, each in its record:
 R37 (commit 2151a40) stopped with `GRT-0703` when `remove_buffers` ran under the incremental global route (commit 7262316 joins nets instead).
@@ -33,7 +34,7 @@ The RTL is frozen at commit 86d1456 with the outline (Saloum-DET specification, 
 
 ## Targets and results
 
-Figures come from R49 (record `runs/r49_banks_corner_release_build.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run.
+Figures come from R51 (record `runs/r51_useful_skew.rst`, `runs/signoff.csv` from its `--record`), unless the row names another run.
 Slack figures are at sign-off, on extracted parasitics.
 
 | Target | Specification | Base | Second stepping |
@@ -43,26 +44,26 @@ Slack figures are at sign-off, on extracted parasitics.
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% (`mutants`); the three survivors cannot show at the ports, as the bench notes explain | 86.7%, 95% on the patched RTL |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.3% of branches (`coverage`), also in CI | 99.4%, 98.3% on the patched RTL |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass; equivalence against the flow's synthesis of the patched RTL |
-| Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -0.165 ns on 78 endpoints, TNS -3.6 ns, all in the compare-select loop | -0.166 ns on 78 endpoints, TNS -3.7 ns, the base's loop |
-| Setup at typical and fast | slack at least 0 | +1.585 ns, +2.367 ns | +1.585 ns, +2.367 ns |
-| Hold at slow, typical and fast | slack at least 0 | +0.159 ns, +0.124 ns, +0.054 ns | +0.160 ns, +0.125 ns, +0.054 ns |
-| Scan shift timing | 25 MHz on both clocks | setup +0.885 ns in shift at slow; hold as in func | setup +0.886 ns in shift at slow |
-| Uncertainty, port budgets, drivers and loads | 0.21 / 0.05 ns; 2.9, 3.2, 3.6, 10 ns; `sg13g2_buf_2`, 20 fF | `sdc`, `constrained` and `exceptions` pass; port skew 0.210 ns on `clk_core` at slow in `func` (at most 0.5) | as the base; port skew 0.211 ns on `clk_core` |
-| Clock slew at typical | at most 150 ps | 48.6 ps, no pin over (`clocks`) | as the base |
+| Core clock, setup at slow, 1.08 V, 125 C | 140 MHz (7.1428 ns), slack at least 0 | -0.070 ns on 12 endpoints, TNS -0.24 ns, all in the compare-select loop (R49 -0.165 ns on 78) | -0.066 ns on 12 endpoints, TNS -0.21 ns, the base's loop |
+| Setup at typical and fast | slack at least 0 | +1.584 ns, +2.366 ns | +1.584 ns, +2.366 ns |
+| Hold at slow, typical and fast | slack at least 0 | +0.160 ns, +0.125 ns, +0.061 ns | +0.160 ns, +0.125 ns, +0.061 ns |
+| Scan shift timing | 25 MHz on both clocks | setup +0.886 ns in shift at slow; hold as in func | setup +0.884 ns in shift at slow |
+| Uncertainty, port budgets, drivers and loads | 0.21 / 0.05 ns; 2.9, 3.2, 3.6, 10 ns; `sg13g2_buf_2`, 20 fF | `sdc`, `constrained` and `exceptions` pass; port skew 0.210 ns on `clk_core` at slow in `func` (at most 0.5) | as the base; port skew 0.210 ns on `clk_core` |
+| Clock slew at typical | at most 150 ps | 71.3 ps at a loop register that the useful skew moved up the tree (R49 48.6 ps), no pin over (`clocks`) | 71.3 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.559 ns against 0.595 ns at `u_surv.g_bank[4]` pin `A_ADDR[6]`, worst load 291 fF against 300 fF at `u_align_b.capture_c0_q[31]` (`electrical`) | as the base |
 | Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04); 46.5% of the core at the end (`placement`) | as the base |
-| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.44% on the routed layout, farthest logic cell 43.1 um from a group (own check) | 40 spare cells in use: 25 for the rounding, two of them as antenna gate area, and 15 for the sticky bit and write data bit 0; the rest as the base (own check) |
-| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 25 spare cells for the rounding (23, then an XOR2 and a NAND2 as gate area on two nets that broke the antenna rule), 15 for the sticky bit and write data bit 0; all 185,522 instances keep their master, origin and orientation and all 4,870 clock pins their net (`flow/respin.tcl`); `frozen` met, 0 changes, with no exception |
+| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.44% on the routed layout (33,875 of 985,983 um2), farthest logic cell 43.1 um from a group (own check) | 41 spare cells in use (R51): 25 for the rounding, two of them NAND2s as antenna gate area, and 16 for the sticky bit and write data bit 0, one NAND2 as antenna gate area; the rest as the base (respin own check not read for R51; R49's passed) |
+| Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 25 spare cells for the rounding (23, then two NAND2s as gate area on `u_coef.trunc_value_q[12]`), 16 for the sticky bit and write data bit 0 (one NAND2 as gate area) in R51; `frozen` met in R51's respin sign-off |
 | Base layers of the two revisions | identical through Cont | | identical: Activ, GatPoly, NWell, pSD and Cont, drawing and filler (`make respin-xor`) |
 | Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7; every chain shifts on the final netlist (own check) | chain 2 with 683 flops, chain 7 with 43; every chain shifts on the final netlist |
 | Four-state reset simulation | no control output unknown after reset | passes on the final netlist (own check) | passes |
-| Clock tree | leaf clusters of at most 8, R7 | passes; on the final extraction `clk_core` skew 0.642 ns at slow, insertion 1.761 to 2.403 ns; the compare-select loop's 696 registers 0.063 ns (own check) | passes; `clk_core` skew 0.562 ns at slow, the loop's registers 0.069 ns; `spare_csr_flop_0` on its `clk_csr` leaf |
+| Clock tree | leaf clusters of at most 8, R7 | passes; on the final extraction `clk_core` skew 1.052 ns at slow, insertion 1.351 to 2.403 ns; the compare-select loop's 696 registers 0.353 ns, by design: the routed repair clocks 47 of the loop's launching flip-flops and `bm_unit` registers earlier (own check; R49 0.642 and 0.063 ns) | passes; `clk_core` skew 0.562 ns at slow, the loop's registers 0.069 ns; `spare_csr_flop_0` on its `clk_csr` leaf |
 | Global route | no overflow | 0 | no new overflow (incremental) |
 | Routing, antennas | clean | router 0 violations, no opens or shorts; antennas pass (`routing`, `antenna`) | router 0 violations; antennas pass after the repair above (`routing`, `antenna`) |
 | DRC, LVS | clean | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`). The kit's full deck with its extra rules, on three windows of this GDS, finds nothing in the fill seam or the corner and only the kit SRAM's own off-grid pin shapes in the third (open items) | the kit's main DRC rules find nothing; LVS passes (`drc`, `lvs`) |
-| Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M4Fil.h 25.92% in its worst window (own check). The kit's density deck reads the box as a chip and fails only over the notch (open items) | every rule met; M4Fil.h 25.82% in its worst window |
+| Layer density after fill | the kit's density rules on the layers the block owns | every rule met; M4Fil.h 25.15% in its worst window (own check). The kit's density deck reads the box as a chip and fails only over the notch (open items) | every rule met; M4Fil.h 25.82% in its worst window |
 | Static IR drop | under 3% per rail | 0.366% (4.39 mV, VDD) fed at the 246 VDD and 253 VSS strap crossings (`ir`) | 0.366% |
-| Power on the workload | | 142.6 mW at 140 MHz, typical corner (`power`) | 141.0 mW |
+| Power on the workload | | 142.6 mW at 140 MHz, typical corner (`power`) | 141.1 mW |
 | Cells | about 32,000 planned, ceiling 64,000 | 52,470 logic cells after synthesis, without the synthesis buffers; 72,516 placed cells (`size`, `placement`) | as the base |
 | Macros | R0 or MX, pins facing their channels | all R0 or MX (`macros`) | as the base |
 | Layers | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, TopMetal2 free | as set; no signal wire above Metal5, nothing on TopMetal2 (`routing`) | as the base |
@@ -70,10 +71,10 @@ Slack figures are at sign-off, on extracted parasitics.
 
 ## Open items
 
-- Setup at the slow corner, -0.165 ns on 78 endpoints in the base and -0.166 ns on 78 in the respin (R49), every one in the compare-select loop: 18 copy registers (worst -0.165 ns), 6 candidate operand registers (-0.127 ns) and 54 feedback registers (-0.102 ns). The worst path (`metric_operand[3]` of state 1's first candidate to `metric_copy[35]`) spends 6.65 ns in cells over 1,188 um of wire; 2.0 ns of it is in cells that the library has in one size only (`o21ai`, `xor2`, `xnor2`, `nand3`), and sizing every other cell on the failing paths one size up against the extraction reaches about -0.123 ns (estimate, R49). The banks in one column at the west edge lost 0.21 ns at detailed placement against R48 (R50). What follows describes release 1.3 (R46), before the banks moved. Its worst path (`metric_operand[8]` of state 0's fourth candidate to `metric_copy[39]`) spends 6.57 ns in cells and 0.24 ns in nets over 1,877 um; launch and capture part at the loop's own sub-tree, and the clock costs 0.08 ns of it (launch 2.027 ns, capture 1.826 ns, 0.121 ns of reconvergence credit). About 1.5 ns of it is buffers and wire that carry one state's candidate 368 and 384 um north and south across the array between its register, its comparison and its copy register. R47 measured each state on the placed database: 2,249 to 2,432 cells, each spread over 0.08 to 0.25 mm2 against the 0.04 mm2 that it fills at the placement density, with the loop wrapped round the east end of the survivor banks. Five ways of holding a state together after or around global placement (moving its cells towards its centroid or onto a tile of its own, with or without a second placement, and cutting the butterfly's nets for placement) lost 2.3 to 5.8 ns at detailed placement in the three that were timed and spread the states wider in the other two, and the placer counts every fixed object of the core into a region, so a region cannot hold the loop in this OpenROAD build. On R46's global route every group of the loop's registers misses by 0.57 to 0.72 ns, and so do the copy registers' paths to the best-state search, so a later clock on the copy registers would not help. R48 placed the survivor banks at the south-west corner instead of the body's middle height (not committed): the base's sign-off read -0.165 ns on 78 endpoints (TNS -3.6 ns) but failed `parasitics` on one spare tie net, and its respin and own checks were not run; the change gains 0.14 ns and does not close the loop alone. Earlier flows, each in its record: the repair at global route (R12), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20), R22 with every repair at the sign-off's capacitance scale (-1.095 ns), R25 with a carry-save comparison (returned; the RTL stays frozen), R28 with the tree's repeaters 200 um apart (-0.703 ns in R31), R33 with buffers at the weak drivers of slow stages (-0.456 ns), R34 with the loop at density 0.70, its own clock sub-tree and decision copies (the copies returned), R37 to R44 with the routed repair's changes, and R45. The routed repair's timing rounds lost slack on R42's route (-0.341 and -0.347 ns after -0.304 ns) and the third crashed in `repair_timing`, so the flow runs none.
-- Electrical figures close to their limits in the base (R49): a slew of 0.559 ns against 0.595 ns at survivor bank 4's `A_ADDR[6]` and 291 fF against 300 fF at `u_align_b.capture_c0_q[31]$_DFF_P_/Q`; not traced. In R46 the closest were at path B's SRAM pin registers (2.48 against 2.507 ns, 294.4 against 300 fF).
-- The kit's own decks beyond the sign-off's DRC. On R49's GDS the windows found no marker, with the pins window moved to survivor bank 5's pin edge (680, 105 to 750, 175 um); the 88 off-grid markers below lay in the old window over a bank's pins, and why the new window holds none was not traced. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's, R33's, R45's and R46's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
-- The kit's density deck on R49's base GDS fails 26 items (R46 27), not yet read rule by rule. On R45's and R46's base GDS it reads the block's box as a chip and fails 27 items, only in rules over the whole box (Activ, Metal4, Metal5, TopMetal2) or in windows that reach into the L's notch; over the L the deck's own layer areas meet every limit but TopMetal2's, which the chip supplies (integration notes, section Density over the notch).
+- Setup at the slow corner, -0.070 ns on 12 endpoints in the base (R51) and -0.066 ns on 12 in the respin, every one in the compare-select loop; the worst path runs from `metric_operand[3]` of state 1's second candidate to `metric_copy[35]`, 6.63 ns in cells over 1,029 um of wire, launched at 2.070 ns and captured at 1.952 ns. The routed repair's useful skew moved 47 clock pins of launching flip-flops to earlier nets of the tree and gave 10 cells a stronger size; its estimate read +0.010 ns and its routed extraction -0.084 ns, because the trials leave out the wire from a moved pin to its new net and the tree's upper nets that took several pins switch later than the trials saw; the worst launcher's new net is at the fanout limit of 8. A second round from that extraction routed -0.098 ns and is not run. Next steps, none tried on a routed database: trials with the changed clock nets estimated, a new leaf buffer from an earlier net where the upper nets are full, and a reach of 120 um (-0.018 ns estimated on the first round's database). The routed repair's hold repair stops with EST-0104 after any netlist change made outside the resizer, so the useful skew keeps hold itself (+0.061 ns at fast). The `bm_unit` paths into the loop meet by -0.017 ns at slow after the moves (loop-path report), among the 12. Before R51: R49 (release 1.4, -0.165 ns on 78 endpoints) spent 2.0 ns of its worst path in cells that the library has in one size only (`o21ai`, `xor2`, `xnor2`, `nand3`); the banks in one column at the west edge lost 0.21 ns at detailed placement against R48 (R50). What follows describes release 1.3 (R46), before the banks moved. Its worst path (`metric_operand[8]` of state 0's fourth candidate to `metric_copy[39]`) spends 6.57 ns in cells and 0.24 ns in nets over 1,877 um; launch and capture part at the loop's own sub-tree, and the clock costs 0.08 ns of it (launch 2.027 ns, capture 1.826 ns, 0.121 ns of reconvergence credit). About 1.5 ns of it is buffers and wire that carry one state's candidate 368 and 384 um north and south across the array between its register, its comparison and its copy register. R47 measured each state on the placed database: 2,249 to 2,432 cells, each spread over 0.08 to 0.25 mm2 against the 0.04 mm2 that it fills at the placement density, with the loop wrapped round the east end of the survivor banks. Five ways of holding a state together after or around global placement (moving its cells towards its centroid or onto a tile of its own, with or without a second placement, and cutting the butterfly's nets for placement) lost 2.3 to 5.8 ns at detailed placement in the three that were timed and spread the states wider in the other two, and the placer counts every fixed object of the core into a region, so a region cannot hold the loop in this OpenROAD build. On R46's global route every group of the loop's registers misses by 0.57 to 0.72 ns, and so do the copy registers' paths to the best-state search, so a later clock on the copy registers would not help. R48 placed the survivor banks at the south-west corner instead of the body's middle height (not committed): the base's sign-off read -0.165 ns on 78 endpoints (TNS -3.6 ns) but failed `parasitics` on one spare tie net, and its respin and own checks were not run; the change gains 0.14 ns and does not close the loop alone. Earlier flows, each in its record: the repair at global route (R12), the clean rebuild (R13, -1.387 ns), the repair on the routed database (R20), R22 with every repair at the sign-off's capacitance scale (-1.095 ns), R25 with a carry-save comparison (returned; the RTL stays frozen), R28 with the tree's repeaters 200 um apart (-0.703 ns in R31), R33 with buffers at the weak drivers of slow stages (-0.456 ns), R34 with the loop at density 0.70, its own clock sub-tree and decision copies (the copies returned), R37 to R44 with the routed repair's changes, and R45. The routed repair's timing rounds lost slack on R42's route (-0.341 and -0.347 ns after -0.304 ns) and the third crashed in `repair_timing`, so the flow runs none.
+- Electrical figures close to their limits in the base (R51, as in R49): a slew of 0.559 ns against 0.595 ns at survivor bank 4's `A_ADDR[6]` and 291 fF against 300 fF at `u_align_b.capture_c0_q[31]$_DFF_P_/Q`; not traced. In R46 the closest were at path B's SRAM pin registers (2.48 against 2.507 ns, 294.4 against 300 fF).
+- The kit's own decks beyond the sign-off's DRC. `make kit-drc-windows` did not run on R51's GDS. On R49's GDS the windows found no marker, with the pins window moved to survivor bank 5's pin edge (680, 105 to 750, 175 um); the 88 off-grid markers below lay in the old window over a bank's pins, and why the new window holds none was not traced. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's, R33's, R45's and R46's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
+- The kit's density deck on R51's base GDS fails 26 items in the rules of R49's run (AFil.g, M4.j, M5.j and TM2.c over the whole box; AFil.g2 and M1Fil.h to M5Fil.h in windows), not yet read window by window; on R49's GDS also 26 (R46 27). On R45's and R46's base GDS it reads the block's box as a chip and fails 27 items, only in rules over the whole box (Activ, Metal4, Metal5, TopMetal2) or in windows that reach into the L's notch; over the L the deck's own layer areas meet every limit but TopMetal2's, which the chip supplies (integration notes, section Density over the notch).
 
 ## Layout of the repository
 

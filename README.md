@@ -14,7 +14,7 @@ Test command: `make -j2 ci`
 Release 1.5 is commit 2e7a7ba; its figures come from R51, which ran that commit's flow on R48's results through detailed routing (whose files equal the commit's), in parts that its record lists (record `runs/r51_useful_skew.rst`).
 The routed repair now gives an earlier clock to the flip-flops that launch the failing setup paths where their own inputs have slack to spare, moving each clock pin to a nearby net of its own tree that switches earlier, and sizes cells up along those paths (`flow/useful_skew.tcl`).
 Neither revision is signed off. The base reads SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.070 ns on 12 endpoints (TNS -0.24 ns), all in the compare-select loop; the respin reads SIGNOFF OPEN on the same check alone, -0.066 ns on 12 endpoints (TNS -0.21 ns), the base's loop.
-Every other sign-off check passes in both revisions, and every own check of the base passes; the respin's own checks (base-layer XOR, scan, reset, clock tree, spares, density) were still running when this commit was made, so R49's respin rows for them stand unread for R51.
+Every other sign-off check passes in both revisions, and every own check of both revisions passes (the respin's: base-layer XOR identical, scan, reset, clock tree, spares, density; R51).
 Against release 1.4 (commit 67cb469, R49: -0.165 ns on 78 endpoints) the base gained 0.095 ns.
 No one-piece build of commit 2e7a7ba has run: its routed repair stopped once in its hold repair (EST-0104) and was continued in sessions of its own from its saved databases.
 
@@ -52,7 +52,7 @@ Slack figures are at sign-off, on extracted parasitics.
 | Clock slew at typical | at most 150 ps | 71.3 ps at a loop register that the useful skew moved up the tree (R49 48.6 ps), no pin over (`clocks`) | 71.3 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.559 ns against 0.595 ns at `u_surv.g_bank[4]` pin `A_ADDR[6]`, worst load 291 fF against 300 fF at `u_align_b.capture_c0_q[31]` (`electrical`) | as the base |
 | Starting utilization | 50%, spares included | 48.8% at the start of placement before the spare groups, which add 1.2% (R04); 46.5% of the core at the end (`placement`) | as the base |
-| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.44% on the routed layout (33,875 of 985,983 um2), farthest logic cell 43.1 um from a group (own check) | 41 spare cells in use (R51): 25 for the rounding, two of them NAND2s as antenna gate area, and 16 for the sticky bit and write data bit 0, one NAND2 as antenna gate area; the rest as the base (respin own check not read for R51; R49's passed) |
+| Spare cells | 3% of standard-cell area, every logic cell within 50 um | 3.44% on the routed layout (33,875 of 985,983 um2), farthest logic cell 43.1 um from a group (own check) | 41 spare cells in use (R51): 25 for the rounding, two of them NAND2s as antenna gate area, and 16 for the sticky bit and write data bit 0, one NAND2 as antenna gate area; the rest as the base (own check) |
 | Second stepping as a metal-only change | at most 30 spare gates a change, no cell added, moved or resized | | 25 spare cells for the rounding (23, then two NAND2s as gate area on `u_coef.trunc_value_q[12]`), 16 for the sticky bit and write data bit 0 (one NAND2 as gate area) in R51; `frozen` met in R51's respin sign-off |
 | Base layers of the two revisions | identical through Cont | | identical: Activ, GatPoly, NWell, pSD and Cont, drawing and filler (`make respin-xor`) |
 | Scan | 8 chains, 0 to 6 on `clk_core` balanced, 7 on `clk_csr` | 682 or 683 flops on chains 0 to 6, 42 on chain 7; every chain shifts on the final netlist (own check) | chain 2 with 683 flops, chain 7 with 43; every chain shifts on the final netlist |

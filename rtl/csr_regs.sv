@@ -36,20 +36,20 @@ module csr_regs (
     .q(request_seen)
   );
 
-  // Serve each request once
+  // Serve each request once, and never in reset
+  // The acknowledge falls only with the request, even in reset, so a request
+  // served before a core reset is not served again after it.
   logic serve;
   logic write;
 
-  assign serve = request_seen && !core_ack;
+  assign serve = rst_n && request_seen && !core_ack;
   assign write = serve && core_we;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!request_seen) begin
       core_ack <= 1'b0;
     end else if (serve) begin
       core_ack <= 1'b1;
-    end else if (!request_seen) begin
-      core_ack <= 1'b0;
     end
   end
 
@@ -131,7 +131,8 @@ module csr_regs (
     endcase
   end
 
-  // Core-side read data has no reset, so a read served before a core reset survives it
+  // Core-side read data has no reset and loads only on a serve, so it holds from the
+  // acknowledge until the request falls, through a core reset too
   always_ff @(posedge clk) begin
     if (serve && !core_we) begin
       core_rdata <= read_value;

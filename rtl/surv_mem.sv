@@ -23,7 +23,9 @@ module surv_mem #(
 );
 
   localparam int MARKS = 4;
-  localparam int EVENTS = 8;
+  localparam int EVENTS = 16;
+  localparam int EVENT_BITS = $clog2(EVENTS);
+  localparam logic [EVENT_BITS:0] EVENT_FULL = EVENTS;
   localparam int MACROS = (WORD_BITS > 16) ? 2 : 1;
   localparam int BANK_BITS = 16 * MACROS;
 
@@ -81,14 +83,14 @@ module surv_mem #(
 
   // Queue frame starts and filler runs
   // The head is matched in the cycle of the push, so the queue holds exactly the
-  // events of the last 1,536 steps
+  // events of the last 1,536 steps, of which the frame and drain rules allow 13
   logic event_frame_start [EVENTS];
   logic event_filler_first [EVENTS];
   logic event_filler_last [EVENTS];
   logic [10:0] event_number [EVENTS];
-  logic [2:0] event_head;
-  logic [2:0] event_tail;
-  logic [3:0] event_count;
+  logic [EVENT_BITS-1:0] event_head;
+  logic [EVENT_BITS-1:0] event_tail;
+  logic [EVENT_BITS:0] event_count;
   logic previous_filler;
   logic filler_first;
   logic event_push;
@@ -97,7 +99,7 @@ module surv_mem #(
 
   assign filler_first = surv_filler && !previous_filler;
   assign event_push = surv_valid && (surv_frame_start || filler_first || surv_filler_last);
-  assign event_store = event_push && ((event_count != 4'(EVENTS)) || event_pop);
+  assign event_store = event_push && ((event_count != EVENT_FULL) || event_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,28 +117,28 @@ module surv_mem #(
   logic filler_run;
 
   assign decoded_number = step_number + 11'd512;
-  assign head_match = surv_valid && warm && (event_count != 4'd0) && (event_number[event_head] == decoded_number);
+  assign head_match = surv_valid && warm && (event_count != '0) && (event_number[event_head] == decoded_number);
   assign event_pop = head_match;
   assign kind_frame_start = head_match && event_frame_start[event_head];
   assign kind_filler = (head_match && (event_filler_first[event_head] || event_filler_last[event_head])) || filler_run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_head <= 3'd0;
-      event_tail <= 3'd0;
-      event_count <= 4'd0;
+      event_head <= '0;
+      event_tail <= '0;
+      event_count <= '0;
       filler_run <= 1'b0;
     end else begin
       if (event_store) begin
-        event_tail <= event_tail + 3'd1;
+        event_tail <= event_tail + 1'b1;
       end
       if (event_pop) begin
-        event_head <= event_head + 3'd1;
+        event_head <= event_head + 1'b1;
       end
       if (event_store && !event_pop) begin
-        event_count <= event_count + 4'd1;
+        event_count <= event_count + 1'b1;
       end else if (event_pop && !event_store) begin
-        event_count <= event_count - 4'd1;
+        event_count <= event_count - 1'b1;
       end
       if (head_match && event_filler_last[event_head]) begin
         filler_run <= 1'b0;

@@ -871,7 +871,14 @@ set address_matches [respin_find "core_addr == 0x02" $address_nets {$v(1) & ~($v
 set strobe_support [list $request_net $ack_net $we_net]
 set strobe_candidates [respin_fanout $strobe_support 3]
 set write_matches [respin_find "write strobe" $strobe_support {$v(0) & ~$v(1) & $v(2)} $strobe_candidates]
-set read_matches [respin_find "read enable" $strobe_support {$v(0) & ~$v(1) & ~$v(2)} $strobe_candidates]
+# The core serves nothing in reset, so the read enable holds the core reset as well
+set reset_match [lindex [lsort -integer -index 1 $matches] 0]
+if { $reset_match eq "" } {
+  respin_fail "no net carries the core reset"
+}
+lassign $reset_match reset_net reset_polarity
+set read_target [expr { $reset_polarity ? {$v(0) & ~$v(1) & ~$v(2) & ~$v(3)} : {$v(0) & ~$v(1) & ~$v(2) & $v(3)} }]
+set read_matches [respin_find "read enable" [list $request_net $ack_net $we_net $reset_net] $read_target $strobe_candidates]
 
 # Take the polarity asked for, or invert the other one, or build it
 proc respin_signal { change label matches inverted point build } {
@@ -905,7 +912,9 @@ set write [respin_signal sticky "write strobe" $write_matches 0 $sticky_point {
 }]
 set read_b [respin_signal sticky "read enable inverted" $read_matches 1 $sticky_point {
   set idle [respin_gate sticky nor2 $we_net $ack_net respin_read_idle $sticky_point]
-  respin_gate sticky nand2 $idle $request_net respin_read_b $sticky_point
+  set request_idle_b [respin_gate sticky nand2 $idle $request_net respin_read_request_b $sticky_point]
+  set read [respin_gate sticky nor2 $request_idle_b $reset_b respin_read $sticky_point]
+  respin_inverter sticky $read respin_read_b $sticky_point
 }]
 
 # Capture write data bit 0, which the base reads nowhere

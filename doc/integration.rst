@@ -230,7 +230,8 @@ The table is R17's, from R13's database. In R51 (release 1.5) the sign-off read 
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.
-The specification puts no order on the two resets.
+At power-up, hold ``rst_csr_n`` low for at least three ``clk_csr`` cycles, with ``clk_csr`` running, before you release ``rst_core_n``.
+After that either reset may be asserted at any time.
 While the core is in reset, a register request waits without an acknowledge and is served once the core is out of reset.
 While the register domain is in reset, ``csr_ack`` stays low and an access that the core has begun completes.
 A reset of one domain alone leaves the other running.

@@ -248,12 +248,12 @@ Every access is acknowledged.
      - ID
      - RO
      - 0x5344_0100
-     - block identifier and revision
+     - block identifier and revision, in both steppings
    * - 0x01
      - DRAIN_IDLE
      - RW
      - 0x0400
-     - bits 15:0, idle cycles before a drain starts; bits 5:0 read zero, so the value is a multiple of 64, and zero turns the drain off
+     - bits 15:0, idle cycles before a drain starts; bits 5:0 read zero, so the value is a multiple of 64; zero stops drains from starting; a drain that has begun runs to its end
    * - 0x02
      - STATUS
      - RO, bit 0 write one to clear in the second stepping
@@ -263,7 +263,7 @@ Every access is acknowledged.
      - FRAMES
      - RO, clear on write
      - 0
-     - bits 15:0, frames started by the read side
+     - bits 15:0, frames whose first step the read side has issued
    * - 0x04
      - EST_DISCARDS
      - RO, clear on write
@@ -299,7 +299,7 @@ Every access is acknowledged.
      - the read side is inside a frame
    * - 2
      - WAITING
-     - the read side waits at a frame start for its coefficient set
+     - the read side waits at a recorded frame start for its coefficient set; 0 while no frame start is recorded
    * - 3
      - DRAINING
      - a drain is issuing filler steps

@@ -141,7 +141,7 @@ The truncation register ``T`` and its half bit are present in the base stepping.
 The entries are written in index order, so FB_LAST reads ``T[15]`` of the last packet taken.
 
 A set holds the frame's tag, the delays ``dA`` and ``dB``, the gains, ``X``, ``QA``, ``QB`` and ``F[0..15]``.
-A set becomes active when its frame starts.
+A set becomes active at its frame's first step.
 If the frame's first step is step ``n0``, the set that was active before is free from the cycle after step ``n0 + SET_RELEASE`` is issued (filler steps count).
 When a frame is dropped, any set holding its tag becomes free at once, and a packet for it that is still being computed, or still waiting for ``coef_unit``, is computed and frees its set when it is done.
 
@@ -149,7 +149,7 @@ Read side and overrun
 ---------------------
 
 The read side works through the frames in order.
-At a frame start it waits until a set with the frame's tag is ready, and the frame starts in the cycle in which that set becomes ready (or at once if it is ready already).
+At a frame start it waits until the set computed from the frame's own packet is ready, and the frame starts in the cycle in which that set becomes ready (or at once if it is ready already).
 Step ``k`` of a frame that starts at beat ``S`` reads word ``(S + dP + k) mod 256`` of path ``P``'s two memories, with ``dP`` from the frame's set.
 It can be issued in cycle ``t`` if beat ``S + max(dA, dB) + k`` was accepted in cycle ``t - READ_DELAY`` or earlier, and at most one step is issued in a cycle.
 A frame has as many steps as beats.
@@ -248,10 +248,11 @@ A filler step adds nothing: ``c[d] = PM[p]``, and ``FB`` is zero after it.
 Drain and marks
 ---------------
 
-When no real step has been issued for DRAIN_IDLE cycles (a register; zero turns the drain off), and a real step has been issued since the last drain ended or since reset, the drain starts.
+When no real step has been issued for DRAIN_IDLE cycles (a register; zero stops drains from starting; a drain that has begun runs to its end), and a real step has been issued since the last drain ended or since reset, the drain starts.
 If the last real step was issued in cycle ``t``, the first filler step is issued in cycle ``t + DRAIN_IDLE + 1``.
 The drain issues one filler step in every cycle, DRAIN_STEPS in all, so that the last real steps reach the output.
 A drain ends the frame that the read side was in, because its last ``max(dA, dB)`` steps need beats that a stopped transmission never sends.
+A frame that has started but not yet issued its first step is not ended; the read side stays in it.
 The read side then waits at the next frame start, as it does after a dropped frame.
 If a real step can be issued during the drain, it is issued instead and the drain ends, and that real step is a restart step.
 
@@ -278,7 +279,7 @@ The decoded bits of step ``n`` are the top two bits ``(a, b)`` of the state at s
 
 A pointer decodes its period backwards into a 256-step register buffer.
 The buffer's address mapping alternates between periods, so that one buffer both takes one period backwards and gives out the previous one forwards.
-The decoded bits of step ``n`` therefore leave ``surv_mem`` when step ``n + 1536`` is issued, plus a fixed number of cycles.
+The decoded bits of step ``n`` therefore leave ``surv_mem`` once step ``n + 1536`` is issued, and the units after it advance on later steps: the byte whose eighth bit is step ``n`` has ``byte_valid`` high 13 cycles after the cycle in which step ``n + 1540`` is issued.
 After a reset no byte leaves until the periods that a pointer decodes hold decisions written since the reset.
 
 Space-time decode and bytes

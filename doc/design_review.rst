@@ -53,8 +53,8 @@ Bench runs are named by their ``+test`` argument.
    * - R8
      - The core raises its acknowledge and is then reset, and the register port returns the cleared read data.
      - moderate
-     - The core-side read data register has no reset.
-     - ``core_reset_read``
+     - The core-side read data register has no reset and loads only when the core serves a read. The core serves nothing in reset, and its acknowledge falls only when the request falls, in reset too, so a served request is not served again.
+     - ``core_reset_read``: reads, writes and counter reads across a core reset; an acknowledge that a serve after the reset cannot have given must carry the data from before it, and after such a write DRAIN_IDLE must read its reset value
    * - R9
      - Rotating path B's macros turns their pins away from the inner corner.
      - moderate
@@ -68,8 +68,8 @@ Bench runs are named by their ``+test`` argument.
    * - S2
      - The filler steps of a drain leave as false bytes, and a new frame after a drain starts in the middle of a byte.
      - serious
-     - ``align_ctrl`` queues the numbers of frame-start steps and of filler runs. ``st_decode`` gives no bit for a filler step and restarts the byte and the space-time pair at each frame start.
-     - ``drain``
+     - ``align_ctrl`` queues the numbers of frame-start steps and of filler runs, EVENTS = 16 of them, above the 13 that the frame and drain rules allow within the 1,536 steps that an event stays queued. ``st_decode`` gives no bit for a filler step and restarts the byte and the space-time pair at each frame start.
+     - ``drain``, which also plays the cases drain_events and drain_frames, each with nine events queued at once
    * - S3
      - Discarding every beat up to the first ``est_last`` after a core reset throws away the first complete packet after power-up, and that frame overruns.
      - serious

@@ -233,6 +233,7 @@ Inside the block each is synchronized to its clock in assertion and release, so 
 At power-up, hold ``rst_csr_n`` low for at least three ``clk_csr`` cycles, with ``clk_csr`` running, before you release ``rst_core_n``.
 After that either reset may be asserted at any time.
 While the core is in reset, a register request waits without an acknowledge and is served once the core is out of reset.
+A request that the core served before a core reset keeps its acknowledge through the reset, completes with the data read before it and is not served again.
 While the register domain is in reset, ``csr_ack`` stays low and an access that the core has begun completes.
 A reset of one domain alone leaves the other running.
 With ``test_mode`` high the synchronizers are bypassed and each reset pin drives its domain's reset directly, and in shift the reset pins are timed with the tester's 10 ns budget.

@@ -332,7 +332,7 @@ Requests that meet
    * - A register request during a core reset
      - it waits and is served after the reset
    * - A core reset after the core has served a request
-     - the request completes, with the data read before the reset or, if the acknowledge was cut by the reset, with data read again after it
+     - the request completes with the data read before the reset and is not served again, so a write served before the reset does not outlast it
    * - A register domain reset during an access
      - ``csr_ack`` is low; a write that the core has begun completes with the address and data as sent
    * - Reads and writes of DRAIN_IDLE while a drain is waiting to start

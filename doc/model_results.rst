@@ -26,6 +26,7 @@ The generator reruns the model with each path's I or Q history starting at -1 in
 The frame's last beat leaves states 6 and 7 tied at the best metric when the drain records its mark, so the mark's tie rule decides the frame's last byte, and the generator checks that tie as well.
 The second stepping's bench plays the base-stepping cases workload, gaps, est_late, core_reset_frame, core_reset_packet, mistag and drain as well, so the generator refuses any of them whose bytes or final registers differ when the model runs the second stepping.
 The overrun case's kept frames have estimates that end 96, 95, 95, 96 and 94 cycles after their pilots, so its marks lie an odd and an even number of cycles apart in turn, and the generator refuses the case unless the model with a store of two marks decodes it differently.
+The generator refuses drain_events and drain_frames unless the model queues at least nine step events at once in each; their frames are 518 beats long, because the channel's space-time coder drops the last bit of an odd-length frame and its quarter turn runs on across frames, and the generator turns each frame's estimate by the phase at which the frame starts.
 It also refuses a case in which a mark is replaced before a pointer crosses it, the event queue holds more than EVENTS entries, ``est_ready`` is low outside a reset, or a decoded bit is due to leave within 64 cycles of a core reset.
 
 .. list-table::
@@ -67,6 +68,14 @@ It also refuses a case in which a mark is replaced before a pointer crosses it, 
      - at 5 dB, a silent frame whose last beat ties states 6 and 7 at the best metric, full drains, a drain cut short by new data with gaps, an overrun, and a frame whose set is ready before its first words are written
      - 15,784
      - 614
+   * - drain_events
+     - nine 518-beat frames, each held after beat 149 until a drain has started, so that nine step events are queued at once, the ninth a drain's first filler
+     - 16,911
+     - 153
+   * - drain_frames
+     - eight 518-beat frames 520 steps apart with DRAIN_IDLE at 0x0040, each held after beat 19 until a drain has issued two fillers, so that nine step events are queued at once, the ninth a frame start
+     - 6,578
+     - 513
    * - topcode
      - feedback tables at 4094 from above, at 4093, with ``X`` and ``QA`` saturated, and small odd entries
      - 5,621

@@ -306,6 +306,9 @@ The first data bit of a byte is bit 7, and a byte leaves on ``byte_valid`` with 
 
 ``surv_mem`` does not carry the step kind, because the survivor word has no spare bit.
 Instead ``align_ctrl`` queues the numbers of frame-start steps and of the first and last step of each filler run (EVENTS entries), and ``st_decode`` compares each decoded step's number with the head of the queue.
+An event stays queued for 1,536 steps.
+Between two frame starts there is at most one drain, which adds two events, and two frame starts are at least MIN_FRAME - 15 steps apart, 15 being the largest path delay.
+So 1,536 steps hold at most four frame starts and 13 events, and the queue holds them without stalling a step.
 Filler steps give no bit.
 A frame-start step restarts the space-time pair and the byte, and a partial byte of the previous frame is dropped.
 
@@ -335,7 +338,7 @@ A reset of one domain alone leaves the other running.
 
 While the core is in reset, sample beats are not accepted, ``est_ready`` and ``byte_valid`` are low, and a register request waits without an acknowledge until the core is out of reset.
 After a core reset the detector resumes at the first frame whose start beat and whole estimate packet both arrive after the reset.
-A register request that the core served just before its reset completes with the data that it read, because the core-side read data has no reset.
+A register request that the core served just before its reset completes with the data that it read and is not served again: the core serves nothing in reset, its acknowledge falls only when the request falls, in reset too, and the core-side read data has no reset and loads only when the core serves a read.
 
 While the register domain is in reset, ``csr_ack`` is low and requests are ignored.
 An access that the core has already begun completes, because ``csr_front`` holds the address, write enable and write data in registers without reset, which it loads only when it starts a request.
@@ -554,7 +557,7 @@ Constants
      - 4
      - marks kept
    * - EVENTS
-     - 8
+     - 16
      - step events queued for ``st_decode``
 
 RTL freeze

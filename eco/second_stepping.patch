@@ -135,17 +135,17 @@ diff -ru a/rtl/saloum_det.sv b/rtl/saloum_det.sv
 diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
 --- a/tb/saloum_det_tb.sv
 +++ b/tb/saloum_det_tb.sv
-@@ -43,6 +43,9 @@
-   localparam int CSR_RESET_HOLD = 6;
-   localparam int SETTLE_EDGES = 3;
+@@ -45,6 +45,9 @@
    localparam int CSR_PHASES = 5;
+   localparam real BOUND_MARGIN_NS = 1.0;
+   localparam int MAX_FOLLOWING = 2;
 +  localparam real CSR_ALIGN_NS = 2.0;
 +  localparam int OWN_FRAME_BEATS = 512;
 +  localparam int POLL_GUARD = 200;
  
    // Estimate link sources
    localparam int SOURCE_NONE = 0;
-@@ -108,7 +111,8 @@
+@@ -112,7 +115,8 @@
    bit settings_ready = 1'b0;
  
    // Case contents
@@ -155,7 +155,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    logic [31:0] params [0:PARAM_LINES-1];
    logic [91:0] sample_line [0:MAX_CYCLES-1];
    logic [99:0] estimate_line [0:MAX_BEATS-1];
-@@ -149,6 +153,17 @@
+@@ -153,6 +157,17 @@
    logic [63:0] inject_data = 64'h0;
    int inject_accept_edge = 0;
  
@@ -173,7 +173,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    // Byte monitor
    bit compare_bytes = 1'b1;
    int byte_count = 0;
-@@ -192,6 +207,9 @@
+@@ -196,6 +211,9 @@
    bit frame_resolved [0:MAX_FRAMES-1];
    bit frame_dropped [0:MAX_FRAMES-1];
    int frame_overrun_edge [0:MAX_FRAMES-1];
@@ -183,7 +183,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    int discard_total = 0;
    int discard_edge [0:MAX_DISCARDS-1];
    int packet_beats = 0;
-@@ -219,10 +237,17 @@
+@@ -223,10 +241,17 @@
      end
    end
  
@@ -201,7 +201,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
        clk_csr = ~clk_csr;
      end
    end
-@@ -321,6 +346,8 @@
+@@ -325,6 +350,8 @@
      computed_total = 0;
      coef_idle_edge = 0;
      tracker_uncertain = 1'b0;
@@ -210,7 +210,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      first_packet_edge = -1;
      bytes_since_reset = 0;
      injected_since_reset = 0;
-@@ -356,6 +383,10 @@
+@@ -360,6 +387,10 @@
          frame_overrun_edge[i] = edge_number;
          if (!(frame_paired[i] && frame_ready_edge[i] < edge_number)) begin
            frame_dropped[i] = 1'b1;
@@ -221,7 +221,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
            note($sformatf("frame with tag %02h overruns and is dropped", frame_tag[i]));
          end
        end
-@@ -626,6 +657,17 @@
+@@ -630,6 +661,17 @@
        smp_tvalid <= line[89];
        smp_tuser <= line[88:80];
        smp_tdata <= line[79:0];
@@ -239,7 +239,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      end else begin
        file_reset_n = 1'b1;
        smp_tvalid <= 1'b0;
-@@ -707,6 +749,10 @@
+@@ -711,6 +753,10 @@
    task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
      int waited;
      @(negedge clk_csr);
@@ -250,7 +250,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      drive_csr_we = write;
      drive_csr_addr = address;
      drive_csr_wdata = data;
-@@ -776,7 +822,7 @@
+@@ -780,7 +826,7 @@
      end
      $readmemh({folder, "/params.hex"}, params);
      for (int i = 0; i < PARAM_LINES; i++) begin
@@ -259,7 +259,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
          fail($sformatf("%s/params.hex has no line %0d", folder, i));
          finish_run();
        end
-@@ -869,6 +915,31 @@
+@@ -893,6 +939,31 @@
      last_discards = discards[15:0];
    endtask
  
@@ -291,7 +291,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    task automatic check_truncation_register(input string label);
      logic [31:0] data;
      csr_read(REG_FB_LAST, data);
-@@ -886,7 +957,7 @@
+@@ -910,7 +981,7 @@
    task automatic final_checks();
      logic [31:0] data;
      note("final register checks");
@@ -300,7 +300,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      csr_expect(REG_BYTES, 32'h0000_FFFF, bytes_since_reset, "BYTES after the run");
      check_frame_counters("after the run");
      check_truncation_register("after the run");
-@@ -930,6 +1001,14 @@
+@@ -954,6 +1025,14 @@
          note($sformatf("%s reads %0d as the model gives", names[i], data));
        end
      end
@@ -315,7 +315,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    endtask
  
    task automatic report_throughput();
-@@ -975,9 +1054,27 @@
+@@ -999,9 +1078,27 @@
    endtask
  
    // Counter polling while the case plays
@@ -344,7 +344,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      end
    endtask
  
-@@ -1038,14 +1135,14 @@
+@@ -1062,14 +1159,14 @@
      logic [31:0] last_bytes;
      bit [3:0] seen;
      int bytes_at_request;
@@ -362,8 +362,8 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
        check_frame_counters("while polling");
        bytes_at_request = bytes_since_reset;
        csr_read(REG_BYTES, data);
-@@ -1406,6 +1503,202 @@
-     csr_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the core reset");
+@@ -1552,6 +1649,202 @@
+     repeat (4) @(posedge clk_core);
    endtask
  
 +  // Sample beats of the bench's own after the case, the first a frame start when asked
@@ -565,7 +565,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    // Core resets that the case drives
    task automatic handle_case_reset();
      logic [31:0] data;
-@@ -1449,6 +1742,8 @@
+@@ -1595,6 +1888,8 @@
      $display("[0.0 ns] Saloum-DET bench, test %s, clk_core %0.4f ns, clk_csr %0.1f ns", test_name, core_period, CSR_PERIOD_NS);
      if (test_name == "workload" || test_name == "gaps" || test_name == "est_late" || test_name == "overrun" || test_name == "mistag" || test_name == "drain" || test_name == "topcode") begin
        case_name = test_name;
@@ -573,17 +573,17 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
 +      case_name = test_name;
      end else if (test_name == "core_reset_frame" || test_name == "core_reset_packet") begin
        case_name = test_name;
-     end else if (test_name == "regs" || test_name == "core_reset_read") begin
-@@ -1460,7 +1755,7 @@
+     end else if (test_name == "drain_events" || test_name == "drain_frames") begin
+@@ -1608,7 +1903,7 @@
        finish_run();
      end
      load_case(case_name);
 -    check_case_first_cycle = (test_name == "core_reset_frame" || test_name == "core_reset_packet");
 +    check_case_first_cycle = (test_name == "core_reset_frame" || test_name == "core_reset_packet" || test_name == "sticky");
  
-     power_up();
-     if (test_name == "regs") begin
-@@ -1471,9 +1766,9 @@
+     // Play the cases that fill the step event queue after the drain case
+     if (test_name == "drain") begin
+@@ -1626,9 +1921,9 @@
  
      if (test_name == "regs") begin
        poll_status();
@@ -595,7 +595,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
        poll_truncation_register();
      end else if (test_name == "csr_reset") begin
        csr_reset_trials();
-@@ -1498,6 +1793,9 @@
+@@ -1663,6 +1958,9 @@
      if (test_name == "workload") begin
        report_throughput();
      end

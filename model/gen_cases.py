@@ -13,9 +13,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import saloum_model  # noqa: E402
-from channel import Frame, frame_bits, make_link, oracle, transmit  # noqa: E402
-from saloum_model import (DECODE_LAG, DRAIN_IDLE_RESET, EST_LATENCY_MAX, PILOT_BITS,  # noqa: E402
-                          Estimate, Stimulus, coefficient_set, run_model, write_case, write_trace)
+from channel import Frame, Link, Path as LinkPath, frame_bits, make_link, oracle, transmit  # noqa: E402
+from saloum_model import (COEF_LATENCY, DECODE_LAG, DRAIN_IDLE_RESET, EST_LATENCY_MAX, PILOT_BITS,  # noqa: E402
+                          Estimate, Stimulus, coefficient_set, event_depth, run_model, write_case, write_trace)
 
 IDLE_START = 16
 TAIL = 200
@@ -141,6 +141,7 @@ class Case:
     history_check: bool = False
     first_mark_ties: list = None
     live_marks: int = None
+    events: int = None
 
 
 def quiet_link(seed, delay_a=2, delay_b=6, es_n0_db=QUIET_ES_N0_DB):
@@ -148,6 +149,19 @@ def quiet_link(seed, delay_a=2, delay_b=6, es_n0_db=QUIET_ES_N0_DB):
     phase_a = float(rng.uniform(-np.pi, np.pi))
     phase_b = phase_a + float(rng.uniform(-1.0, 1.0))
     return make_link(phase_a, phase_b, delay_a, delay_b, es_n0_db=es_n0_db)
+
+
+def turned_oracle(link, tag, first_bit):
+    """Packet that the estimator measures on the pilot of a frame that starts first_bit bits into a transmission.
+
+    The modulation turns a quarter per bit and runs on across frames, while the detector derotates from
+    each frame start. A frame whose first bit is not a multiple of four into the transmission therefore
+    sees the link turned, and the gains measured on its pilot include the turn.
+    """
+    turn = 1j ** (first_bit % 4)
+    turned = Link(LinkPath(link.path_a.gain * turn, link.path_a.leak * turn, link.path_a.delay),
+                  LinkPath(link.path_b.gain * turn, link.path_b.leak * turn, link.path_b.delay), link.es_n0_db)
+    return oracle(turned, tag)
 
 
 def silent_estimate(tag):
@@ -301,6 +315,57 @@ def case_drain():
                 first_mark_ties=[6, 7])
 
 
+def case_drain_events():
+    timeline = Timeline(np.random.default_rng(111))
+    link = quiet_link(13)
+    timeline.idle(IDLE_START)
+
+    # Hold each frame's beats after beat 149, so that its real steps end at step 140 and a drain starts
+    # 1,025 cycles later. The frame's other beats follow 7 cycles into the drain, and the next frame's first
+    # step cuts the drain after 554 fillers. Frames then start 695 steps apart, and the fourth frame's
+    # first filler (step 2,226) is the ninth event within 1,536 steps.
+    held = 150
+    latency = 20
+    packet = oracle(link, 0)
+    last_real = PILOT_BITS - 1 + latency + COEF_LATENCY + held - max(packet.delay_a, packet.delay_b) - 1
+    pause = last_real + DRAIN_IDLE_RESET + 1 + 7 - held
+
+    # Send frames of even length, which the channel's space-time coder needs
+    frames = timeline.new_frames(9, 518)
+    pauses = {518 * index + held: pause for index in range(len(frames))}
+    transmission = timeline.send(link, frames, pauses=pauses)
+    for index, frame in enumerate(frames):
+        estimate = turned_oracle(link, frame.tag, transmission.frame_beats[index])
+        timeline.estimate(estimate, timeline.pilot_cycle(transmission, index) + latency)
+    return Case("drain_events", timeline, "nine 518-beat frames, each held after beat 149 until a drain has "
+                "started, so that every frame adds a frame start and a filler run, and nine step events are "
+                "queued at once, the ninth a first filler", events=9)
+
+
+def case_drain_frames():
+    timeline = Timeline(np.random.default_rng(112))
+    link = quiet_link(14)
+    timeline.drain_idle = 0x40
+    timeline.idle(IDLE_START)
+
+    # Hold each frame's beats after beat 19 until the drain after the previous frame has issued two fillers.
+    # The packet's set is ready as the beats resume, so frames start 520 steps apart with two fillers
+    # between them, and the fourth frame's start (step 1,560) is the ninth event within 1,536 steps.
+    # A frame of 518 bits ends in a partial byte, so a frame start that is lost shows in the bytes.
+    held = 20
+    fillers = 2
+    frames = timeline.new_frames(8, 518)
+    pauses = {518 * index + held: timeline.drain_idle + fillers for index in range(len(frames))}
+    transmission = timeline.send(link, frames, pauses=pauses)
+    for index, frame in enumerate(frames):
+        start = transmission.frame_beats[index]
+        estimate = turned_oracle(link, frame.tag, start)
+        timeline.estimate(estimate, transmission.cycles[start + held] - COEF_LATENCY)
+    return Case("drain_frames", timeline, "eight 518-beat frames 520 steps apart, each held after beat 19 "
+                "until a drain has issued two fillers, so that nine step events are queued at once, the ninth "
+                "a frame start", events=9)
+
+
 def residual_pair(power_a, power_b, want_sum, want_difference):
     """Residuals rho_a, rho_b whose table values meet both conditions."""
     rho = np.arange(-2048, 2048, dtype=np.int64)
@@ -397,10 +462,13 @@ BUILDERS = {
     "topcode": lambda: case_topcode("topcode", 0),
     "topcode_rounded": lambda: case_topcode("topcode_rounded", 1),
     "sticky": case_sticky,
+    "drain_events": case_drain_events,
+    "drain_frames": case_drain_frames,
 }
 
 # Base-stepping cases that the second stepping's bench plays too, so both steppings must decode them alike
-SHARED_CASES = ("workload", "gaps", "est_late", "core_reset_frame", "core_reset_packet", "mistag", "drain")
+SHARED_CASES = ("workload", "gaps", "est_late", "core_reset_frame", "core_reset_packet", "mistag", "drain",
+                "drain_events", "drain_frames")
 
 
 # Checks on the model's run
@@ -479,6 +547,9 @@ def build(name, trace=False):
             problems.append(f"the first mark's best metric is shared by states {ties}, not {case.first_mark_ties}")
     if case.live_marks is not None and decodes_alike(stimulus, result, marks=case.live_marks - 1):
         problems.append(f"a store of {case.live_marks - 1} marks decodes the case alike")
+    depth = max(event_depth(epoch) for epoch in result.control.epochs)
+    if case.events is not None and depth < case.events:
+        problems.append(f"at most {depth} step events queued at once, {case.events} intended")
     if not result.data:
         problems.append("no bytes decoded")
     if case.other_stepping is not None and run_model(stimulus, stepping=case.other_stepping).data == result.data:
@@ -492,11 +563,11 @@ def build(name, trace=False):
                             f"registers {changed})")
     if case.overrun_bit is not None and result.summary().get("OVERRUN") != case.overrun_bit:
         problems.append(f"STATUS bit 0 ends at {result.summary().get('OVERRUN')}, {case.overrun_bit} intended")
-    return case, stimulus, result, problems, (counted, errors)
+    return case, stimulus, result, problems, (counted, errors), depth
 
 
 def write(folder, name, trace=False):
-    case, stimulus, result, problems, (counted, errors) = build(name, trace)
+    case, stimulus, result, problems, (counted, errors), depth = build(name, trace)
     if problems:
         for line in problems[:10]:
             print(f"  {name}: {line}")
@@ -512,7 +583,8 @@ def write(folder, name, trace=False):
         TRACE_FOLDER.mkdir(parents=True, exist_ok=True)
         write_trace(TRACE_FOLDER / f"{name}.trace", result)
     print(f"{name}: {stimulus.cycles} cycles, run {stimulus.run_cycles}, {len(stimulus.est_data)} estimate beats, "
-          f"{len(result.data)} bytes, {errors} bit errors in {counted} bits, {summary}")
+          f"{len(result.data)} bytes, {errors} bit errors in {counted} bits, {depth} step events queued at most, "
+          f"{summary}")
 
 
 def check(reference, names):

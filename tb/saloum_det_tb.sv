@@ -43,6 +43,8 @@ module saloum_det_tb;
   localparam int CSR_RESET_HOLD = 6;
   localparam int SETTLE_EDGES = 3;
   localparam int CSR_PHASES = 5;
+  localparam real BOUND_MARGIN_NS = 1.0;
+  localparam int MAX_FOLLOWING = 2;
 
   // Estimate link sources
   localparam int SOURCE_NONE = 0;
@@ -104,6 +106,8 @@ module saloum_det_tb;
   string test_name = "workload";
   string case_name;
   string register_traffic = "est_late";
+  string following_case [0:MAX_FOLLOWING-1];
+  int following_count = 0;
   real core_period = 7.1428;
   bit settings_ready = 1'b0;
 
@@ -831,6 +835,26 @@ module saloum_det_tb;
     note("cycle 0");
   endtask
 
+  // Play another case from a core reset, because the model starts every case from one
+  task automatic play_following_case(input string name);
+    note($sformatf("core reset before case %s", name));
+    @(negedge clk_core);
+    bench_core_reset = 1'b1;
+    repeat (CORE_RESET_HOLD) @(posedge clk_core);
+    play_request = 1'b0;
+    play_done = 1'b0;
+    estimate_index = 0;
+    byte_count = 0;
+    compare_bytes = 1'b1;
+    load_case(name);
+    @(negedge clk_core);
+    bench_core_reset = 1'b0;
+    wait (!core_in_reset);
+    configure();
+    start_play();
+    wait (play_done);
+  endtask
+
   // Counter checks against the tracker
   task automatic check_frame_counters(input string label);
     logic [31:0] frames;
@@ -1347,6 +1371,7 @@ module saloum_det_tb;
     bit waiting_done;
     realtime read_ack_time;
     realtime release_time;
+    realtime earliest_ack;
     csr_write(REG_DRAIN_IDLE, {16'h0, pattern});
     read_done = 1'b0;
     waiting_read = 1'b0;
@@ -1383,6 +1408,7 @@ module saloum_det_tb;
         first_cycle_access = 1'b1;
         bench_core_reset = 1'b0;
         release_time = $realtime;
+        post_reset_ack_bound(earliest_ack);
       end
     join
     if (waiting_read) begin
@@ -1394,7 +1420,9 @@ module saloum_det_tb;
         fail("a register request made during a core reset was acknowledged before the reset ended");
       end
     end
-    if (data[15:0] === pattern) begin
+    if (read_ack_time < earliest_ack && data[15:0] !== pattern) begin
+      fail($sformatf("DRAIN_IDLE reads %08h across a core reset %0d core cycles into the read, expected %04h from before the reset, because csr_ack came %0.1f ns before a read served after the reset could raise it", data, offset, pattern, earliest_ack - read_ack_time));
+    end else if (data[15:0] === pattern) begin
       note($sformatf("reset %0d core cycles into a read: data read before the reset", offset));
     end else if (data[15:0] === DRAIN_IDLE_RESET) begin
       note($sformatf("reset %0d core cycles into a read: data read again after the reset", offset));
@@ -1404,6 +1432,124 @@ module saloum_det_tb;
     wait (!core_in_reset);
     repeat (4) @(posedge clk_core);
     csr_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the core reset");
+  endtask
+
+  // Find the earliest time at which csr_ack can carry a request served after a core reset
+  // The core leaves reset two clk_core edges after rst_core_n rises and serves in the next cycle at the
+  // earliest, and its acknowledge then passes two clk_csr flip-flops. The bound counts one core edge less,
+  // in case the first synchronizer stage takes the pin at the edge where it rises, and starts
+  // BOUND_MARGIN_NS early so that a clk_csr edge that coincides still counts.
+  task automatic post_reset_ack_bound(output realtime bound);
+    wait (rst_core_n === 1'b1);
+    #(2.0 * core_period - BOUND_MARGIN_NS);
+    @(posedge clk_csr);
+    @(posedge clk_csr);
+    bound = $realtime;
+  endtask
+
+  // Assert the core reset a number of core cycles after the next register request rises
+  task automatic core_reset_in_access(input int offset, input bit access_after, output realtime earliest_ack);
+    @(csr_request_raised);
+    repeat (offset) @(posedge clk_core);
+    @(negedge clk_core);
+    bench_core_reset = 1'b1;
+    if (compare_bytes) begin
+      note($sformatf("byte comparison ends at byte %0d", byte_count));
+    end
+    compare_bytes = 1'b0;
+    repeat (CORE_RESET_HOLD) @(posedge clk_core);
+    @(negedge clk_core);
+    first_cycle_access = access_after;
+    bench_core_reset = 1'b0;
+    post_reset_ack_bound(earliest_ack);
+  endtask
+
+  // Core reset while a register write is in flight
+  task automatic core_reset_write_trials();
+    int latency;
+    wait (byte_count >= 16 || play_done);
+    if (play_done) begin
+      fail("the case ended before the core reset trials");
+      return;
+    end
+    csr_write(REG_DRAIN_IDLE, {16'h0, DRAIN_IDLE_RESET});
+    latency = access_ack_edge - access_request_edge;
+    note($sformatf("core resets during writes, write takes %0d core cycles", latency));
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      core_reset_write_trial(offset, 16'hDA00 ^ (16'(offset) << 6));
+    end
+  endtask
+
+  // A write acknowledged before the bound was served before the reset, which clears DRAIN_IDLE, and must
+  // not be served again. A write acknowledged later may have been served on either side of the reset.
+  task automatic core_reset_write_trial(input int offset, input logic [15:0] pattern);
+    logic [31:0] data;
+    realtime write_ack_time;
+    realtime earliest_ack;
+    fork
+      begin
+        csr_write(REG_DRAIN_IDLE, {16'h0, pattern});
+        write_ack_time = access_ack_time;
+      end
+      core_reset_in_access(offset, 1'b1, earliest_ack);
+    join
+    wait (!core_in_reset);
+    repeat (4) @(posedge clk_core);
+    csr_read(REG_DRAIN_IDLE, data);
+    if (write_ack_time < earliest_ack && data[15:0] !== DRAIN_IDLE_RESET) begin
+      fail($sformatf("DRAIN_IDLE reads %04h after a core reset %0d core cycles into a write of %04h, expected the reset value %04h, because csr_ack came %0.1f ns before a write served after the reset could raise it", data[15:0], offset, pattern, DRAIN_IDLE_RESET, earliest_ack - write_ack_time));
+    end else if (data[15:0] === DRAIN_IDLE_RESET) begin
+      note($sformatf("reset %0d core cycles into a write: written before the reset, %s", offset, choose(write_ack_time < earliest_ack, "acknowledged before it", "acknowledged after it")));
+    end else if (data[15:0] === pattern) begin
+      note($sformatf("reset %0d core cycles into a write: written after the reset", offset));
+    end else begin
+      fail($sformatf("DRAIN_IDLE reads %04h after a core reset during a write of %04h, expected %04h or the reset value %04h", data[15:0], pattern, pattern, DRAIN_IDLE_RESET));
+    end
+  endtask
+
+  // Core reset while a counter read is in flight
+  // The case is over, so only the bench's own one-beat packets move EST_DISCARDS.
+  task automatic core_reset_counter_trials();
+    logic [31:0] data;
+    int latency;
+    wait (play_done);
+    csr_read(REG_EST_DISCARDS, data);
+    latency = access_ack_edge - access_request_edge;
+    note($sformatf("core resets during EST_DISCARDS reads, read takes %0d core cycles", latency));
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      core_reset_counter_trial(offset);
+    end
+  endtask
+
+  // A read acknowledged before the bound must return the count from before the reset
+  task automatic core_reset_counter_trial(input int offset);
+    logic [31:0] held_count;
+    logic [31:0] data;
+    realtime read_ack_time;
+    realtime earliest_ack;
+    inject_beats(2);
+    csr_read(REG_EST_DISCARDS, held_count);
+    if (held_count[15:0] == 16'h0) begin
+      fail("EST_DISCARDS reads 0 after two one-beat packets");
+    end
+    fork
+      begin
+        csr_read(REG_EST_DISCARDS, data);
+        read_ack_time = access_ack_time;
+      end
+      core_reset_in_access(offset, 1'b0, earliest_ack);
+    join
+    if (read_ack_time < earliest_ack && data[15:0] !== held_count[15:0]) begin
+      fail($sformatf("EST_DISCARDS reads %0d across a core reset %0d core cycles into the read, expected %0d from before the reset, because csr_ack came %0.1f ns before a read served after the reset could raise it", data[15:0], offset, held_count[15:0], earliest_ack - read_ack_time));
+    end else if (data[15:0] === held_count[15:0]) begin
+      note($sformatf("reset %0d core cycles into an EST_DISCARDS read: %0d, read before the reset", offset, data[15:0]));
+    end else if (data[15:0] === 16'h0) begin
+      note($sformatf("reset %0d core cycles into an EST_DISCARDS read: 0, read again after the reset", offset));
+    end else begin
+      fail($sformatf("EST_DISCARDS reads %0d across a core reset, expected %0d from before or 0 from after", data[15:0], held_count[15:0]));
+    end
+    wait (!core_in_reset);
+    repeat (4) @(posedge clk_core);
   endtask
 
   // Core resets that the case drives
@@ -1451,7 +1597,9 @@ module saloum_det_tb;
       case_name = test_name;
     end else if (test_name == "core_reset_frame" || test_name == "core_reset_packet") begin
       case_name = test_name;
-    end else if (test_name == "regs" || test_name == "core_reset_read") begin
+    end else if (test_name == "drain_events" || test_name == "drain_frames") begin
+      case_name = test_name;
+    end else if (test_name == "regs" || test_name == "core_reset_read" || test_name == "core_reset_write") begin
       case_name = register_traffic;
     end else if (test_name == "csr_reset") begin
       case_name = "workload";
@@ -1461,6 +1609,13 @@ module saloum_det_tb;
     end
     load_case(case_name);
     check_case_first_cycle = (test_name == "core_reset_frame" || test_name == "core_reset_packet");
+
+    // Play the cases that fill the step event queue after the drain case
+    if (test_name == "drain") begin
+      following_case[0] = "drain_events";
+      following_case[1] = "drain_frames";
+      following_count = 2;
+    end
 
     power_up();
     if (test_name == "regs") begin
@@ -1479,6 +1634,11 @@ module saloum_det_tb;
       csr_reset_trials();
     end else if (test_name == "core_reset_read") begin
       core_reset_read_trials();
+      core_reset_write_trials();
+      core_reset_counter_trials();
+    end else if (test_name == "core_reset_write") begin
+      core_reset_write_trials();
+      core_reset_counter_trials();
     end
     wait (play_done && !reset_handler_active);
     -> closing_start;
@@ -1489,7 +1649,12 @@ module saloum_det_tb;
   initial begin
     @(closing_start);
     final_checks();
-    if (test_name != "core_reset_read") begin
+    if (test_name != "core_reset_read" && test_name != "core_reset_write") begin
+      model_register_checks();
+    end
+    for (int i = 0; i < following_count; i++) begin
+      play_following_case(following_case[i]);
+      final_checks();
       model_register_checks();
     end
     if (test_name == "regs") begin

@@ -408,7 +408,7 @@ Chains are stitched by location after global placement, and none ends on a synch
 
 Spare cells take 3% of the standard-cell area, in groups on a grid so that every logic cell lies within 50 um of a group.
 Each group holds inverting gates, an XOR and an AOI or OAI cell.
-A cluster of at least twelve XOR2 and eleven AND2 spares sits within 20 um of the truncation register in ``coef_unit``.
+A cluster of at least twelve XOR2 and eleven AND2 spares sits within 20 um of the truncation register in ``coef_unit``; the cluster and the register are locked in place once detailed placement has legalized them, so that no later legalization moves them apart.
 Groups near ``coef_unit`` and ``csr_regs`` also hold a scan flip-flop whose clock pin is on a leaf of the core tree and whose inputs are tied, so it is in no chain.
 One more spare scan flip-flop sits beside the write enable register of ``csr_front``, clocked by ``clk_csr``, so that a register of the register clock can be added without moving a clock pin.
 
@@ -435,7 +435,7 @@ Where an existing net carries a needed signal it is used, and the rest is built 
 The script fails when a match count differs from the expected one, when a change uses more than 30 spare cells, or when any instance's master, origin or orientation differs from the base.
 The touched nets are routed again incrementally, and the metal fill is drawn again.
 A net that loses its ``word_q`` loads keeps its long wire to the register read multiplexer with less gate area, and the overrun event becomes a long net to one gate, so either can break the antenna ratio after routing.
-No diode can be added, so both inputs of an unused spare NAND2 beside the violating pin go on such a net, one NAND2 for each 1.5 times the limit, or a spare XOR2, whose two inputs hold 1.8 times the gate area, where the NAND2s would take the net over its fanout limit of 8; the net is routed again, and these gates count among the change's spares.
+No diode can be added, so both inputs of an unused spare XOR2 beside the violating pin go on such a net, one XOR2 for each 2.7 times the limit (its two inputs hold 1.8 times a NAND2's gate area, the most for each load under the fanout limit of 8), and with one load left under that limit one XOR2 input; the net is routed again, and these gates count among the change's spares.
 Where a new load can take any of several buffered copies of a signal, it takes the copy whose pins and the new load span the least, since that copy's whole wire is routed again.
 
 You build and check the respin with these targets, after the base's final results exist:
@@ -563,6 +563,6 @@ Constants
 RTL freeze
 ----------
 
-The RTL is frozen at commit 86d1456, the last change to ``rtl/``.
-Since then an RTL change needs a reason from a report, a review or a failing test, and its commit states that reason.
+The RTL is frozen, and its last change is commit 22801f5.
+An RTL change needs a reason from a report, a review or a failing test, and its commit states that reason.
 The outline is frozen with it: a die of 2,000 um by 1,710 um with a notch of 800 um by 684 um at the northeast corner, an L of 2,872,800 um2, and an L-shaped core of 2,790,108 um2 inside a 10 um margin.

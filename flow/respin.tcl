@@ -1312,21 +1312,21 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { [dict exists $trunc_root $net] || [string match respin_round* $name] || [string match respin_table* $name] } {
       set change rounding
     }
-    # In spare NAND2s, both inputs each: one for each 1.5 times the limit.
-    # Where the net has no room for those loads under the fanout limit of 8,
-    # a spare XOR2 takes their place, whose two inputs hold 1.8 times the gate
-    # area of a NAND2's (0.887 against 0.484 um2 in the kit's LEF), and with
-    # one load left, one XOR2 input. In R45's respin trunc_value_q[1] had five
-    # loads and 1.64 times the limit, so two NAND2s would have made nine.
+    # In spare XOR2s, both inputs each, whose two inputs hold 1.8 times the
+    # gate area of a NAND2's (0.887 against 0.484 um2 in the kit's LEF): the
+    # most gate area for each load under the fanout limit of 8, and one spare
+    # and one wire where NAND2s would need two. The inputs of a NAND2 are
+    # taken to cover 1.5 times the limit, so an XOR2 covers 2.7 times and,
+    # with one load left, one XOR2 input half that. In R52's respin two NAND2s
+    # on trunc_value_q[12] (1.88 times the limit) left it violating with no
+    # room for another load.
     set needed [expr { $excess / 1.5 }]
     while { $needed > 0 } {
       set room [expr { 8 - [respin_loads $net] }]
       if { $room < 1 } {
         respin_fail "antenna net $name has no room for another load"
       }
-      if { 2 * ceil($needed) <= $room } {
-        lassign {nand2 {A B} 1.0} kind pins worth
-      } elseif { $room >= 2 } {
+      if { $room >= 2 } {
         lassign {xor2 {A B} 1.8} kind pins worth
       } else {
         lassign {xor2 {A} 0.9} kind pins worth

@@ -408,7 +408,7 @@ Chains are stitched by location after global placement, and none ends on a synch
 
 Spare cells take 3% of the standard-cell area, in groups on a grid so that every logic cell lies within 50 um of a group.
 Each group holds inverting gates, an XOR and an AOI or OAI cell.
-A cluster of at least twelve XOR2 and eleven AND2 spares sits within 20 um of the truncation register in ``coef_unit``; the cluster and the register are locked in place once detailed placement has legalized them, so that no later legalization moves them apart.
+A cluster of at least twelve XOR2 and eleven AND2 spares sits within 20 um of the truncation register in ``coef_unit``; the routed repair's last step moves every cluster cell that the legalizations of the tree stage took farther than that back to a free site beside a truncation flop, and routes its tie net again.
 Groups near ``coef_unit`` and ``csr_regs`` also hold a scan flip-flop whose clock pin is on a leaf of the core tree and whose inputs are tied, so it is in no chain.
 One more spare scan flip-flop sits beside the write enable register of ``csr_front``, clocked by ``clk_csr``, so that a register of the register clock can be added without moving a clock pin.
 

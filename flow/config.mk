@@ -145,9 +145,8 @@ export CTS_CLUSTER_SIZE = 8
 # the repair at global route ended at -0.872 ns against -1.001 ns (R28).
 export CTS_BUF_DISTANCE = 200
 
-# Lock the rounding cluster, and give the compare-select loop's registers a
-# sub-tree of their own
-export PRE_CTS_TCL = $(SALOUM_FLOW)/pre_cts.tcl
+# Give the compare-select loop's registers a sub-tree of their own
+export PRE_CTS_TCL = $(SALOUM_FLOW)/loop_clock.tcl
 
 # Repair after the tree in the hook, once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

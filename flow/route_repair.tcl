@@ -655,6 +655,10 @@ for {set round 1} {$round <= $split_rounds} {incr round} {
     }
 }
 
+# Bring the rounding cluster back beside the truncation register, then route
+# and extract again (cluster_restore.tcl)
+source $::env(SALOUM_FLOW)/cluster_restore.tcl
+
 # Report setup and hold through the buffers at the drivers
 if { [llength [saloum_rr_existing $route_buffers]] > 0 } {
     set outputs [get_pins -of_objects [get_cells [saloum_rr_existing $route_buffers]] -filter "direction == output"]

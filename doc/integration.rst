@@ -6,7 +6,8 @@ The recovery block sits in the notch at the northeast corner, 800 um wide and 68
 The sample and estimate pins face the notch, the byte stream leaves on the west edge, and the register port and scan are on the south edge.
 
 Figures in these notes come from the runs that they name.
-R46 is the release build of both revisions, built in one piece (``make signoff`` of the release's flow in a fresh clone): the base and the second stepping's respin of its routed database, each with its sign-off, and ``make handoff`` wrote the views of both revisions from it. Every figure that it read equals R45's, which had reused R39's results through detailed routing.
+R54 is the release build of both revisions (release 1.6): the routed repair, the finish, the base's sign-off and the second stepping's respin with its sign-off, run at twelve threads on R52's results through detailed routing, which R52 built in one piece from a fresh clone of the same flow; ``make handoff`` wrote the base's views from it.
+R46 is an earlier release build, built in one piece, whose ``make handoff`` wrote the views of both revisions; every figure that it read equals R45's, which had reused R39's results through detailed routing.
 R45 is the build before it, R33 (built in one piece) and R31 the ones before that, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
 Neither revision is signed off, and the open items are listed in the README.
 
@@ -95,8 +96,8 @@ Hold at the block's outputs therefore reads optimistic in the views wherever a f
 For hold at ``est_ready``, ``byte_valid`` and the other outputs, rely on the output budget of 0 ns, which the block's sign-off holds, or time the netlist with its SPEF.
 
 ``make handoff`` reads the abstract and each view back in a fresh session, instantiates the block in a bare top and times six ports against the full netlist at the same corner.
-Setup and input hold agreed within 0.001 ns at every corner on R46's and R45's base views, as on R33's.
-Output hold read high in the views by up to 1.098 ns at slow, 0.684 ns at typical and 0.438 ns at fast (R46 and R45; R33 1.180, 0.717 and 0.456 ns).
+Setup and input hold agreed within 0.001 ns at every corner on R54's base views, as on R46's, R45's and R33's.
+Output hold read high in the views by up to 0.879 ns at slow, 0.553 ns at typical and 0.350 ns at fast (R54; R46 and R45 1.098, 0.684 and 0.438 ns; R33 1.180, 0.717 and 0.456 ns).
 The same check fails when it is given the fast view against the slow netlist, by up to 2.579 ns (R17).
 
 .. list-table:: Probe paths at the slow corner, propagated clocks, no derate (R45, base)
@@ -137,7 +138,7 @@ Pins
 ----
 
 Signal pins are 1 um deep and as wide as a minimum wire, on Metal3 on the west and east-facing edges and on Metal4 on the south and north-facing edges.
-The tables below are generated from the routed database by ``make pin-table``; regenerated from R31's, they equal R22's, and R33 changed no pin, and the second stepping keeps every pin.
+The tables below are generated from the routed database by ``make pin-table``, here from R54's; against R46's tables the byte stream's pins sit lower on the west edge (``byte_valid`` at 157.50 um, ``byte_data`` from 160.02 to 177.66 um), beside the survivor banks at the south-west corner, and the VSS stripes' extents in y list two more pairs (11.12 to 1,697.44 and 11.12 to 1,697.85 um); why the VSS stripes' lower ends differ by 0.41 um was not traced. The second stepping keeps every pin.
 Positions are pin centres in the block's coordinates, along y on the west and east-facing edges and along x on the others.
 
 .. include:: pins.rst
@@ -226,7 +227,7 @@ The buffer adds about 0.33 ns at slow, since it drives 91 fF of pin and wire.
      - 0.196 to 0.213
      - 0.274
 
-The table is R17's, from R13's database. In R51 (release 1.5) the sign-off read a mean arrival of 2.078 ns for ``clk_core`` and 0.412 ns for ``clk_csr`` at slow, 1.317 and 0.260 ns at typical and 0.898 and 0.171 ns at fast, and a clock skew of 1.052 ns, which holds the useful skew that the routed repair gives 47 of the loop's and ``bm_unit``'s launching flip-flops; the own clock-tree check on its final extraction read ``clk_core`` at its registers from 1.351 to 2.403 ns at slow and from 0.578 to 1.071 ns at fast, and ``clk_csr`` from 0.409 to 0.415 ns at slow. R51's hand-off views were not written; the views below are R46's. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
+The table is R17's, from R13's database. In R54 (release 1.6) the sign-off read a mean arrival of 1.960 ns for ``clk_core`` and 0.392 ns for ``clk_csr`` at slow, 1.249 and 0.248 ns at typical and 0.855 and 0.164 ns at fast, and a clock skew of 0.934 ns, which holds the useful skew that the routed repair gives 46 of the loop's and ``bm_unit``'s launching flip-flops; the own clock-tree check on its final extraction read ``clk_core`` at its registers from 1.513 to 2.446 ns at slow and from 0.651 to 1.050 ns at fast, and ``clk_csr`` from 0.388 to 0.395 ns at slow. In R51 (release 1.5) the sign-off had read 2.078 and 0.412 ns at slow and a clock skew of 1.052 ns. R54's base views were written and read back (``make -j2 handoff THREADS=3``, exit 0); its respin's were not written. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.

@@ -327,6 +327,8 @@ Requests that meet
      - discarded and counted in EST_DISCARDS
    * - A frame's set becomes ready in the cycle of its 257th beat
      - the frame is dropped
+   * - A packet's last beat in the cycle of its frame's 257th beat
+     - the frame is dropped, and the packet is discarded by tag and counted in EST_DISCARDS
    * - A real step can be issued during a drain
      - the real step is issued, the drain ends, and the step is a restart step
    * - A register request during a core reset

@@ -78,7 +78,6 @@ Slack figures are at sign-off, on extracted parasitics.
 - Electrical figures close to their limits in the base (R54): a slew of 0.573 ns against 0.595 ns at survivor bank 3's `A_ADDR[5]` and 299.8 fF against 300 fF at `u_align_b.capture_c0_q[25]$_DFF_P_/Q`, 0.2 fF inside the limit; not traced. In R51 they were 0.559 ns at survivor bank 4's `A_ADDR[6]` and 291 fF at `u_align_b.capture_c0_q[31]`. In R46 the closest were at path B's SRAM pin registers (2.48 against 2.507 ns, 294.4 against 300 fF).
 - The kit's own decks beyond the sign-off's DRC. On R54's base GDS `make kit-drc-windows` found no marker inside its three windows (markers within 5 um of a window's edge are not judged). On R49's GDS the windows found no marker too, with the pins window moved to survivor bank 5's pin edge (680, 105 to 750, 175 um); the 88 off-grid markers below lay in the old window over a bank's pins, and why the new window holds none was not traced. `make kit-drc-windows` runs the kit's full deck with its extra rules on three windows of the final GDS, about 0.11 mm2 in all; on R31's, R33's, R45's and R46's bases it found nothing away from a window's edge in the seam of the metal fill's two regions or in the block's lower left corner, where R22's GDS had fill spacing and Via1 enclosure markers, and 88 off-grid Metal1 pin markers in the third window, every one on a pin shape of the kit's SRAM layout (cell `RM_IHPSG13_1P_BLDRV` of `RM_IHPSG13_1P_256x16_c2_bm_bist`, whose own frame holds edges at 1 nm and 601 nm; traced on R31's GDS); the macro's origin is on the grid. So the target exits FAIL on the kit's macro. The extra rules have not run over the whole block: on R22's GDS they were stopped by the run's 100-minute limit. The 37 rule tables, run in full on R22's GDS, found only those off-grid pin shapes.
 - The kit's density deck on R54's base GDS fails 26 items (AFil.g, M4.j, M5.j and TM2.c over the whole box; AFil.g2 in 4 windows, M1Fil.h in 2, M2Fil.h to M5Fil.h in 4 each), the rules and counts of R51's and R49's runs, not yet read window by window (R46 27). On R45's and R46's base GDS it reads the block's box as a chip and fails 27 items, only in rules over the whole box (Activ, Metal4, Metal5, TopMetal2) or in windows that reach into the L's notch; over the L the deck's own layer areas meet every limit but TopMetal2's, which the chip supplies (integration notes, section Density over the notch).
-- MARKS = 4 may be too few under legal traffic, found by reasoning and not run: a mark is needed until the last pointer crosses it, up to 1,535 steps after its step, and frames with a drain between them at about MIN_FRAME - 15 steps apart record one mark each, so a fifth mark can replace one still needed when the oldest lies within about 20 steps of a period's start. The specification defines the replacement (oldest first), the model refuses such a case, and no case drives it; the RTL is not changed for it.
 - The cases `drain_events` and `drain_frames` use frames of 518 beats where the failing traffic had 517, because the channel model's space-time coder drops the last bit of an odd-length frame and its quarter turn runs on across frames (model results, Test cases). The model's event count takes a one-step filler run as two events where the queue stores one entry a step, which errs on the safe side.
 - The claim that the byte whose eighth bit is step `n` has `byte_valid` high 13 cycles after step `n + 1540` is issued (specification, Survivor memory and traceback) was not measured here; the RTL change of 22801f5 adds no pipeline stage.
 

@@ -195,6 +195,13 @@ export SALOUM_ROUTE_SKEW_PASSES ?= 20
 # In R51 a second round's estimate read -0.051 ns and its routed extraction
 # -0.098 ns, after the first round's -0.084 ns, so one round runs.
 export SALOUM_ROUTE_SKEW_ROUNDS ?= 1
+# Useful skew at the capturing flip-flops' leaf buffers (capture_skew.tcl):
+# the highest clock slew (ns) at slow that a weaker leaf buffer may give its
+# registers
+export SALOUM_ROUTE_CAPTURE_SLEW ?= 0.15
+# and how far (ns) the worst setup slack may fall below the best that the step
+# has reached while a resize raises the total negative slack
+export SALOUM_ROUTE_CAPTURE_GIVE ?= 0.01
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

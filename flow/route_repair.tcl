@@ -9,7 +9,9 @@
 # slew or capacitance limits, in at most two rounds, each routed and extracted
 # again, routes again any net that the extraction gives in pieces, and reports
 # what is left. Ahead of the buffer rounds, useful_skew.tcl moves the clock
-# pins of the flip-flops that launch the failing setup paths up the tree.
+# pins of the flip-flops that launch the failing setup paths up the tree; at
+# the end, after cluster_restore.tcl, capture_skew.tcl gives the clock buffers
+# above the flip-flops that capture them weaker sizes.
 #
 # Each corner reads the extraction with the sign-off's capacitance scale
 # (corner_rc.tcl). Nets that the repair changes get placement estimates, at the
@@ -658,6 +660,10 @@ for {set round 1} {$round <= $split_rounds} {incr round} {
 # Bring the rounding cluster back beside the truncation register, then route
 # and extract again (cluster_restore.tcl)
 source $::env(SALOUM_FLOW)/cluster_restore.tcl
+
+# Clock the registers that capture the failing setup paths later by weaker
+# buffers above them, then route and extract again (capture_skew.tcl)
+source $::env(SALOUM_FLOW)/capture_skew.tcl
 
 # Report setup and hold through the buffers at the drivers
 if { [llength [saloum_rr_existing $route_buffers]] > 0 } {

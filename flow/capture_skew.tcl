@@ -33,7 +33,7 @@
 # speeds a weak stage before it, and each cell on those paths its next
 # stronger size (useful_skew.tcl's sizing). Each pass takes the clock
 # buffers, then the cells on the paths, reading the paths again, until a
-# pass changes nothing. Where the worst setup slack ends below its start, every cell gets
+# pass changes nothing or the worst setup slack reaches 0.01 ns. Where the worst setup slack ends below its start, every cell gets
 # its size back. The resized cells keep their origins, and their nets are
 # routed again and the design extracted.
 
@@ -298,9 +298,19 @@ proc saloum_cs_resize { passes margin hold_margin slew_limit } {
         if { $kept == 0 } {
             break
         }
+        if { [sta::worst_slack_cmd max] >= $::saloum_cs_goal * 1e-9 } {
+            saloum_rr_stamp "capture pass $pass: worst setup slack at least $::saloum_cs_goal ns"
+            break
+        }
     }
     return $resized
 }
+
+# The passes stop once the worst setup slack reaches this (ns): on a copy of
+# R54's routed database the routed extraction read within 0.005 ns of the
+# trials (-0.004 against -0.003 ns, -0.016 against -0.019 ns), and each pass
+# takes about six minutes.
+set ::saloum_cs_goal 0.01
 
 set worst [sta::worst_slack_cmd max]
 if { $worst >= $::env(SALOUM_ROUTE_SETUP_MARGIN) * 1e-9 } {

@@ -28,14 +28,15 @@
 # than it was, no pin exceeds its slew or capacitance limit, and every
 # register on the leaf sees a clock slew of at most SALOUM_ROUTE_CAPTURE_SLEW
 # ns at slow (the clock slew limit of 150 ps applies at typical). Then each
-# buffer on the worst path to each endpoint within the margin tries its
-# weaker sizes on the same rule without the allowance, since a lighter input
-# speeds a weak stage before it, and each cell on those paths its next
-# stronger size (useful_skew.tcl's sizing). Each pass takes the clock
-# buffers, then the cells on the paths, reading the paths again, until a
-# pass changes nothing or the worst setup slack reaches 0.01 ns. Where the worst setup slack ends below its start, every cell gets
-# its size back. The resized cells keep their origins, and their nets are
-# routed again and the design extracted.
+# buffer on the worst path to each endpoint within the margin tries its weaker
+# sizes on the same rule without the allowance, since a lighter input speeds a
+# weak stage before it, and each cell on those paths its next stronger size
+# (useful_skew.tcl's sizing). Each pass takes the clock buffers, then the
+# cells on the paths, reading the paths again, until a pass changes nothing or
+# the worst setup slack reaches 0.01 ns. Where the worst setup slack ends
+# below its start, every cell gets its size back. The resized cells are
+# legalized with every other cell held, their nets routed again and the design
+# extracted.
 
 # Flip-flops that capture the worst paths to the endpoints within the margin, worst first
 proc saloum_cs_capturers { margin } {

@@ -30,12 +30,15 @@
 # ns at slow (the clock slew limit of 150 ps applies at typical). Then each
 # buffer on the worst path to each endpoint within the margin tries its weaker
 # sizes on the same rule without the allowance, since a lighter input speeds a
-# weak stage before it, and each cell on those paths its next stronger size
-# (useful_skew.tcl's sizing). Each pass takes the clock buffers, then the
-# cells on the paths, reading the paths again, until a pass changes nothing or
-# the worst setup slack reaches 0.01 ns. Where the worst setup slack ends
-# below its start, every cell gets its size back. The resized cells are
-# legalized with every other cell held, their nets routed again and the design
+# weak stage before it. No cell takes a stronger size here: in R55 the next
+# stronger sizes of nine cells on the paths, two of them loop flip-flops, took
+# the trials to +0.014 ns but the routed extraction to -0.064 ns (TNS -0.724
+# ns), where the weaker sizes alone had routed -0.004 ns on a copy of the
+# same database. Each pass takes the clock buffers, then the buffers on
+# the paths, reading the paths again, until a pass changes nothing or the
+# worst setup slack reaches 0.01 ns. Where the worst setup slack ends below its
+# start, every buffer gets its size back. The resized buffers are legalized
+# with every other cell held, their nets routed again and the design
 # extracted.
 
 # Flip-flops that capture the worst paths to the endpoints within the margin, worst first
@@ -276,9 +279,9 @@ proc saloum_cs_try_weaker { inst hold_margin w_best slew_limit } {
     return $best
 }
 
-# The passes, each the clock buffers, then the buffers on the failing paths
-# and then their cells, until one changes nothing; returns the dictionary of
-# resized cells
+# The passes, each the clock buffers and then the buffers on the failing
+# paths, until one changes nothing or setup reaches the goal; returns the
+# dictionary of resized buffers
 proc saloum_cs_resize { passes margin hold_margin slew_limit } {
     set ::saloum_cs_first [dict create]
     set resized [dict create]
@@ -286,16 +289,6 @@ proc saloum_cs_resize { passes margin hold_margin slew_limit } {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set kept [saloum_cs_clock_pass $pass $margin $hold_margin $slew_limit resized w_best]
         incr kept [saloum_cs_data_pass $pass $margin $hold_margin resized w_best]
-        # Then each cell on those paths tries its next stronger size
-        # (useful_skew.tcl's sizing, one pass)
-        dict for {name masters} [saloum_us_upsize 1 $margin $hold_margin] {
-            if { ![dict exists $::saloum_cs_first $name] } {
-                dict set ::saloum_cs_first $name [lindex $masters 0]
-            }
-            dict set resized $name [list [dict get $::saloum_cs_first $name] [lindex $masters 1]]
-            set w_best [expr { max($w_best, [sta::worst_slack_cmd max]) }]
-            incr kept
-        }
         if { $kept == 0 } {
             break
         }
@@ -339,7 +332,7 @@ if { $worst >= $::env(SALOUM_ROUTE_SETUP_MARGIN) * 1e-9 } {
             dict unset cs_resized $name
         }
     }
-    saloum_rr_stamp "[dict size $cs_resized] buffers made weaker"
+    saloum_rr_stamp "[dict size $cs_resized] buffers resized"
     if { [dict size $cs_resized] == 0 } {
         global_route -end_incremental
         foreach inst [$block getInsts] {

@@ -6,7 +6,7 @@ The recovery block sits in the notch at the northeast corner, 800 um wide and 68
 The sample and estimate pins face the notch, the byte stream leaves on the west edge, and the register port and scan are on the south edge.
 
 Figures in these notes come from the runs that they name.
-R54 is the release build of both revisions (release 1.6): the routed repair, the finish, the base's sign-off and the second stepping's respin with its sign-off, run at twelve threads on R52's results through detailed routing, which R52 built in one piece from a fresh clone of the same flow; ``make handoff`` wrote the base's views from it.
+R56 is the release build of both revisions (release 1.7): the routed repair, the finish, the base's sign-off and the second stepping's respin with its sign-off, run at twelve threads on R52's results through detailed routing, which R52 built in one piece from a fresh clone of the same flow up to the routed repair. R54 is the build before it (release 1.6), from the same results; ``make handoff`` wrote the base's views from R54, and R56's views were not written. R56 differs from R54 only in twelve buffers that the routed repair's last step resized in place and the nets it routed again.
 R46 is an earlier release build, built in one piece, whose ``make handoff`` wrote the views of both revisions; every figure that it read equals R45's, which had reused R39's results through detailed routing.
 R45 is the build before it, R33 (built in one piece) and R31 the ones before that, R22 and R24 the previous release build and its respin, and R13 and R17 an earlier whole run and its hand-off views; their figures stand where no later run gave them.
 Neither revision is signed off, and the open items are listed in the README.
@@ -227,7 +227,7 @@ The buffer adds about 0.33 ns at slow, since it drives 91 fF of pin and wire.
      - 0.196 to 0.213
      - 0.274
 
-The table is R17's, from R13's database. In R54 (release 1.6) the sign-off read a mean arrival of 1.960 ns for ``clk_core`` and 0.392 ns for ``clk_csr`` at slow, 1.249 and 0.248 ns at typical and 0.855 and 0.164 ns at fast, and a clock skew of 0.934 ns, which holds the useful skew that the routed repair gives 46 of the loop's and ``bm_unit``'s launching flip-flops; the own clock-tree check on its final extraction read ``clk_core`` at its registers from 1.513 to 2.446 ns at slow and from 0.651 to 1.050 ns at fast, and ``clk_csr`` from 0.388 to 0.395 ns at slow. In R51 (release 1.5) the sign-off had read 2.078 and 0.412 ns at slow and a clock skew of 1.052 ns. R54's base views were written and read back (``make -j2 handoff THREADS=3``, exit 0); its respin's were not written. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
+The table is R17's, from R13's database. In R56 (release 1.7) the sign-off read a mean arrival of 1.962 ns for ``clk_core`` and 0.392 ns for ``clk_csr`` at slow, 1.250 and 0.248 ns at typical and 0.855 and 0.164 ns at fast, and a clock skew of 0.933 ns; the own clock-tree check read ``clk_core`` at its registers from 1.513 to 2.446 ns at slow and from 0.652 to 1.050 ns at fast, and ``clk_csr`` from 0.388 to 0.395 ns at slow. In R54 (release 1.6) the sign-off read a mean arrival of 1.960 ns for ``clk_core`` and 0.392 ns for ``clk_csr`` at slow, 1.249 and 0.248 ns at typical and 0.855 and 0.164 ns at fast, and a clock skew of 0.934 ns, which holds the useful skew that the routed repair gives 46 of the loop's and ``bm_unit``'s launching flip-flops; the own clock-tree check on its final extraction read ``clk_core`` at its registers from 1.513 to 2.446 ns at slow and from 0.651 to 1.050 ns at fast, and ``clk_csr`` from 0.388 to 0.395 ns at slow. In R51 (release 1.5) the sign-off had read 2.078 and 0.412 ns at slow and a clock skew of 1.052 ns. R54's base views were written and read back (``make -j2 handoff THREADS=3``, exit 0); its respin's were not written. In R46 and R45, whose final databases read alike, the sign-off read a mean arrival of 1.922 ns for ``clk_core`` and 0.401 ns for ``clk_csr`` at slow, 1.227 and 0.254 ns at typical and 0.841 and 0.167 ns at fast, and a clock skew of 0.567 ns; the own clock-tree check on that database's extraction read ``clk_core`` at its registers from 1.708 to 2.275 ns at slow and from 0.747 to 1.075 ns at fast, and ``clk_csr`` from 0.399 to 0.404 ns at slow. In R33 the sign-off had read 1.820 and 0.497 ns at slow, 1.157 and 0.313 ns at typical, 0.789 and 0.204 ns at fast, and a skew of 0.766 ns; in R22 2.434 ns for ``clk_core`` at slow.
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_csr_n``.
 Inside the block each is synchronized to its clock in assertion and release, so hold a reset low for at least three cycles of its clock while the clock runs.

@@ -392,7 +392,7 @@ The BIST clocks are tied in the wrappers.
 After routing, the routed repair gives an earlier clock to the flip-flops that launch the setup paths which fail or meet by less than its margin, where their own inputs have slack to spare (``flow/useful_skew.tcl``).
 Such a clock pin moves to a net of its own tree that switches earlier, within 60 um and under the fanout limit of 8, and the move stays only where setup gets better and hold stays met; the changed nets are then routed again.
 Its last step gives a later clock to the flip-flops that capture such paths, where their own paths out have slack to spare: the buffer of their leaf, or the buffer above it, takes a weaker size (``flow/capture_skew.tcl``).
-A weaker size stays only where setup gets better, hold stays met, no pin goes over its limits and the leaf's registers see at most 0.15 ns of clock slew at slow; the buffers on the failing paths may take weaker sizes on the same rule.
+A weaker size stays only where the worst setup slack gets better, or the total does with the worst within 0.01 ns of the best reached, hold stays met, no pin goes over its limits and the leaf's registers see at most 0.15 ns of clock slew at slow; the buffers on the failing paths may take weaker sizes where the worst or, with it unchanged, the total setup slack gets better.
 So the compare-select loop's registers no longer share one insertion delay by design; the own clock-tree check reports their skew.
 
 Metal1 follow-pins run horizontally.

@@ -173,7 +173,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    // Byte monitor
    bit compare_bytes = 1'b1;
    int byte_count = 0;
-@@ -196,6 +211,9 @@
+@@ -199,6 +214,9 @@
    bit frame_resolved [0:MAX_FRAMES-1];
    bit frame_dropped [0:MAX_FRAMES-1];
    int frame_overrun_edge [0:MAX_FRAMES-1];
@@ -183,7 +183,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    int discard_total = 0;
    int discard_edge [0:MAX_DISCARDS-1];
    int packet_beats = 0;
-@@ -223,10 +241,17 @@
+@@ -226,10 +244,17 @@
      end
    end
  
@@ -201,7 +201,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
        clk_csr = ~clk_csr;
      end
    end
-@@ -325,6 +350,8 @@
+@@ -328,6 +353,8 @@
      computed_total = 0;
      coef_idle_edge = 0;
      tracker_uncertain = 1'b0;
@@ -210,7 +210,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      first_packet_edge = -1;
      bytes_since_reset = 0;
      injected_since_reset = 0;
-@@ -360,6 +387,10 @@
+@@ -363,6 +390,10 @@
          frame_overrun_edge[i] = edge_number;
          if (!(frame_paired[i] && frame_ready_edge[i] < edge_number)) begin
            frame_dropped[i] = 1'b1;
@@ -221,7 +221,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
            note($sformatf("frame with tag %02h overruns and is dropped", frame_tag[i]));
          end
        end
-@@ -630,6 +661,17 @@
+@@ -633,6 +664,17 @@
        smp_tvalid <= line[89];
        smp_tuser <= line[88:80];
        smp_tdata <= line[79:0];
@@ -239,7 +239,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      end else begin
        file_reset_n = 1'b1;
        smp_tvalid <= 1'b0;
-@@ -711,6 +753,10 @@
+@@ -721,6 +763,10 @@
    task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
      int waited;
      @(negedge clk_csr);
@@ -250,7 +250,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      drive_csr_we = write;
      drive_csr_addr = address;
      drive_csr_wdata = data;
-@@ -780,7 +826,7 @@
+@@ -801,7 +847,7 @@
      end
      $readmemh({folder, "/params.hex"}, params);
      for (int i = 0; i < PARAM_LINES; i++) begin
@@ -259,7 +259,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
          fail($sformatf("%s/params.hex has no line %0d", folder, i));
          finish_run();
        end
-@@ -893,6 +939,31 @@
+@@ -914,6 +960,31 @@
      last_discards = discards[15:0];
    endtask
  
@@ -291,7 +291,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    task automatic check_truncation_register(input string label);
      logic [31:0] data;
      csr_read(REG_FB_LAST, data);
-@@ -910,7 +981,7 @@
+@@ -931,7 +1002,7 @@
    task automatic final_checks();
      logic [31:0] data;
      note("final register checks");
@@ -300,7 +300,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      csr_expect(REG_BYTES, 32'h0000_FFFF, bytes_since_reset, "BYTES after the run");
      check_frame_counters("after the run");
      check_truncation_register("after the run");
-@@ -954,6 +1025,14 @@
+@@ -975,6 +1046,14 @@
          note($sformatf("%s reads %0d as the model gives", names[i], data));
        end
      end
@@ -315,7 +315,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    endtask
  
    task automatic report_throughput();
-@@ -999,9 +1078,27 @@
+@@ -1020,9 +1099,27 @@
    endtask
  
    // Counter polling while the case plays
@@ -344,7 +344,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      end
    endtask
  
-@@ -1062,14 +1159,14 @@
+@@ -1091,14 +1188,14 @@
      logic [31:0] last_bytes;
      bit [3:0] seen;
      int bytes_at_request;
@@ -362,7 +362,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
        check_frame_counters("while polling");
        bytes_at_request = bytes_since_reset;
        csr_read(REG_BYTES, data);
-@@ -1552,6 +1649,202 @@
+@@ -1581,6 +1678,202 @@
      repeat (4) @(posedge clk_core);
    endtask
  
@@ -565,7 +565,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
    // Core resets that the case drives
    task automatic handle_case_reset();
      logic [31:0] data;
-@@ -1595,6 +1888,8 @@
+@@ -1624,6 +1917,8 @@
      $display("[0.0 ns] Saloum-DET bench, test %s, clk_core %0.4f ns, clk_csr %0.1f ns", test_name, core_period, CSR_PERIOD_NS);
      if (test_name == "workload" || test_name == "gaps" || test_name == "est_late" || test_name == "overrun" || test_name == "mistag" || test_name == "drain" || test_name == "topcode") begin
        case_name = test_name;
@@ -574,7 +574,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
      end else if (test_name == "core_reset_frame" || test_name == "core_reset_packet") begin
        case_name = test_name;
      end else if (test_name == "drain_events" || test_name == "drain_frames") begin
-@@ -1608,7 +1903,7 @@
+@@ -1637,7 +1932,7 @@
        finish_run();
      end
      load_case(case_name);
@@ -583,7 +583,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
  
      // Play the cases that fill the step event queue after the drain case
      if (test_name == "drain") begin
-@@ -1626,9 +1921,9 @@
+@@ -1655,9 +1950,9 @@
  
      if (test_name == "regs") begin
        poll_status();
@@ -595,7 +595,7 @@ diff -ru a/tb/saloum_det_tb.sv b/tb/saloum_det_tb.sv
        poll_truncation_register();
      end else if (test_name == "csr_reset") begin
        csr_reset_trials();
-@@ -1663,6 +1958,9 @@
+@@ -1692,6 +1987,9 @@
      if (test_name == "workload") begin
        report_throughput();
      end

@@ -173,6 +173,9 @@ module saloum_det_tb;
   bit csr_in_reset = 1'b1;
   bit csr_was_in_reset = 1'b1;
   bit csr_started = 1'b0;
+  logic csr_req_seen = 1'b0;
+  logic csr_ack_seen = 1'b0;
+  int hold_request_edges = 0;
   int access_request_edge = 0;
   int access_ack_edge = 0;
   int access_reset_count = 0;
@@ -705,6 +708,13 @@ module saloum_det_tb;
     if (csr_started && $isunknown(csr_ack)) begin
       fail("csr_ack is unknown after reset");
     end
+
+    // The acknowledge falls only at a rising edge that takes the request low, outside a reset
+    if (!csr_in_reset && rst_csr_n === 1'b1 && csr_req_seen === 1'b1 && csr_ack_seen === 1'b1 && csr_ack !== 1'b1) begin
+      fail("csr_ack fell at a rising edge of clk_csr that took csr_req high");
+    end
+    csr_req_seen = csr_req;
+    csr_ack_seen = csr_ack;
   end
 
   // Four-phase register access
@@ -733,6 +743,17 @@ module saloum_det_tb;
     access_csr_edges = waited;
     if (!write && $isunknown(csr_rdata)) begin
       fail($sformatf("read data of address %02h is unknown", address));
+    end
+
+    // Hold the request for as many falling edges as a run asks, with the acknowledge and read data steady
+    for (int i = 0; i < hold_request_edges; i++) begin
+      @(negedge clk_csr);
+      if (csr_ack !== 1'b1) begin
+        fail($sformatf("csr_ack fell while the request for address %02h was held, at falling edge %0d of the hold", address, i + 1));
+      end
+      if (!write && csr_rdata !== read_data) begin
+        fail($sformatf("read data of address %02h changed while the request was held", address));
+      end
     end
 
     // Release the request and scramble the idle inputs
@@ -1029,6 +1050,14 @@ module saloum_det_tb;
       csr_write(REG_DRAIN_IDLE, {~patterns[i], patterns[i]});
       csr_expect(REG_DRAIN_IDLE, 32'h0000_FFFF, {16'h0, patterns[i]} & DRAIN_IDLE_MASK, "DRAIN_IDLE read back");
     end
+
+    // Hold the request for one to four cycles after the acknowledge
+    for (int i = 1; i < 5; i++) begin
+      hold_request_edges = i;
+      csr_write(REG_DRAIN_IDLE, {16'h0, patterns[i - 1]});
+      csr_expect(REG_DRAIN_IDLE, 32'h0000_FFFF, {16'h0, patterns[i - 1]} & DRAIN_IDLE_MASK, "DRAIN_IDLE read back with the request held");
+    end
+    hold_request_edges = 0;
     csr_write(REG_DRAIN_IDLE, {16'h0, DRAIN_IDLE_RESET});
 
     // Write read-only registers

@@ -3,7 +3,7 @@ Saloum-DET runs
 Each row is one flow run. Record R06 is a scan shift simulation of R04's database, R14 synthesis alone, R15 a testbench run of the second stepping's RTL, R16 a layer comparison of R13's GDS, R19 the second stepping's respin script and its run on R22 with the antenna repair, R20 a correlation of R13's databases, R23 a synthesis of one unit, R24 the respin of R22, R27 the routed repair stage alone on copies of R22's routed database, R28 the tree and global-route stages alone on a copy of R29's placed database, and R34 variants of the placement, tree and global-route stages on copies of R33's synthesis and floorplan, R36 and R41 the routed repair stage alone on copies of earlier routed databases, R43 the placement, tree and global-route stages on copies of R42's floorplan, R47 the placement stages on copies of R46's floorplan, and R50 the floorplan and placement stages on a copy of R48's synthesis. R35 has no record of its own: it stopped with the machine, and R37, which repeats it to global route, gives its figures.
 R07 ran the flow of commit ca11fe3 on the frozen RTL of commit 86d1456.
 R22 ran the flow of commits 43aecf9 to a87776d, resumed at the stage that each fix changed, as its record lists.
-R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f; R30 to R33 ran it in one piece on their commits. R44 ran the body of ``make signoff`` on commit 67eb42d from the fill stage, on R39's results through detailed routing, whose stages R42 repeated to the last digit. R45 ran it from the same results on commit 9ab52fc for the base and on commits 9ab52fc, 1463561 and 46812db for the respin, as its record lists. R46 ran ``make signoff`` in one piece on commit d6a64ec in a fresh clone. R48 ran the flow of commit d6a64ec with one line of the macro placement changed, from R46's synthesis through the base's sign-off, without the respin. R49 ran the body of ``make signoff`` on commit 67cb469 from the fill stage, on R48's results through detailed routing, whose files equal that commit's. R51 ran the flow of commits d25ea4d to 2e7a7ba on the same results from the fill stage, its routed repair continued from saved databases in sessions of its own, as its record lists. R52 and R53 ran ``make signoff THREADS=12`` in one piece in fresh clones of commits 9488d33 and 75069d2, each moved on during the run to a commit that changes no file that the stages run so far had read, as their records list. R54 ran the body of ``make signoff THREADS=12`` on commit 90ef761 from the routed repair, on R52's results through detailed routing, whose flow files equal that commit's. R55 ran the routed repair's capture step alone on copies of R54's routed-repair database, then the body of ``make signoff THREADS=12`` on commit 9b1640d from the routed repair on R52's results, stopped in its finish. R56 ran the body of ``make signoff THREADS=12`` on commit b573da0 from the routed repair, on R52's results through detailed routing, whose flow files equal that commit's.
+R26 ran ``make signoff`` in one piece on commit 7ee19d4, whose files equal those of 083129f; R30 to R33 ran it in one piece on their commits. R44 ran the body of ``make signoff`` on commit 67eb42d from the fill stage, on R39's results through detailed routing, whose stages R42 repeated to the last digit. R45 ran it from the same results on commit 9ab52fc for the base and on commits 9ab52fc, 1463561 and 46812db for the respin, as its record lists. R46 ran ``make signoff`` in one piece on commit d6a64ec in a fresh clone. R48 ran the flow of commit d6a64ec with one line of the macro placement changed, from R46's synthesis through the base's sign-off, without the respin. R49 ran the body of ``make signoff`` on commit 67cb469 from the fill stage, on R48's results through detailed routing, whose files equal that commit's. R51 ran the flow of commits d25ea4d to 2e7a7ba on the same results from the fill stage, its routed repair continued from saved databases in sessions of its own, as its record lists. R52 and R53 ran ``make signoff THREADS=12`` in one piece in fresh clones of commits 9488d33 and 75069d2, each moved on during the run to a commit that changes no file that the stages run so far had read, as their records list. R54 ran the body of ``make signoff THREADS=12`` on commit 90ef761 from the routed repair, on R52's results through detailed routing, whose flow files equal that commit's. R55 ran the routed repair's capture step alone on copies of R54's routed-repair database, then the body of ``make signoff THREADS=12`` on commit 9b1640d from the routed repair on R52's results, stopped in its finish. R56 ran the body of ``make signoff THREADS=12`` on commit b573da0 from the routed repair, on R52's results through detailed routing, whose flow files equal that commit's. R57 ran ``make signoff THREADS=12`` in one piece in a fresh clone of commit 524b76e, whose flow files equal those of b573da0.
 R17 ran no flow: it wrote the hand-off views of R13's database, and its slack figures are on the hand-off parasitics at nominal RC.
 Slack figures are at the slow corner in ``func``, from the stage named, and estimates where the stage has no extracted parasitics.
 Area is the flow's design area (cells and macros) at the last stage reached, or the synthesized area where the run stopped earlier.
@@ -544,6 +544,16 @@ Area is the flow's design area (cells and macros) at the last stage reached, or 
    * - R56
      - base and its respin, release 1.7: R52's route with the capture step of b573da0 at the routed repair's end
      - b573da0
+     - filled GDS, whole sign-off and own checks of both revisions
+     - -0.061
+     - -0.20
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 999,655 (cells)
+   * - R57
+     - base and its respin: release 1.7's RTL and flow in one piece, with the bench's register handshake check of 524b76e
+     - 524b76e
      - filled GDS, whole sign-off and own checks of both revisions
      - -0.061
      - -0.20

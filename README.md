@@ -11,13 +11,16 @@ Test command: `make -j2 ci`
 
 ## Releases
 
-Release 1.7 is the RTL, flow and scripts of commit b573da0 (later commits change only records and documents); its figures come from R56, which ran the body of `make signoff THREADS=12 RECORD=1` of that commit from the routed repair on R52's results through detailed routing, whose flow files equal that commit's (record `runs/r56_capture_skew_release.rst`); R52 built those results in one piece from a fresh clone (record `runs/r52_mended_rtl_build.rst`).
+Release 1.7 is the RTL, flow and scripts of commit b573da0 (later commits change only records, documents and the bench); its figures come from R56, which ran the body of `make signoff THREADS=12 RECORD=1` of that commit from the routed repair on R52's results through detailed routing, whose flow files equal that commit's (record `runs/r56_capture_skew_release.rst`); R52 built those results in one piece from a fresh clone (record `runs/r52_mended_rtl_build.rst`).
 Its RTL holds the changes of commit 22801f5: the step event queue holds 16 events, above the 13 that the frame and drain rules allow within the 1,536 steps an event stays queued, and the core serves no register request in reset and none twice across a core reset.
 The routed repair brings the rounding cluster back beside the truncation register where the legalizations of the tree stage moved it (`flow/cluster_restore.tcl`), and its last step clocks the registers that capture the failing loop paths later, by weaker sizes of the clock buffers above them, and gives the buffers on those paths weaker sizes (`flow/capture_skew.tcl`, R55); the second stepping takes spare XOR2s as antenna gate area.
 Neither revision is signed off. The base reads SIGNOFF OPEN, open on one check alone, setup at the slow corner: -0.061 ns on 10 endpoints (TNS -0.20 ns), all in the compare-select loop; the respin reads SIGNOFF OPEN on the same check alone, -0.058 ns on 9 endpoints (TNS -0.19 ns), the base's loop.
 Every other sign-off check passes in both revisions, and every own check of both revisions passes (the respin's: base-layer XOR identical, scan, reset, clock tree, spares, density; R56).
 Against release 1.5 (commit 2e7a7ba, R51: -0.070 ns on 12 endpoints, TNS -0.24 ns; respin -0.066 ns, TNS -0.21 ns) both revisions are better in worst and total slack.
 No ECO script or metal patch of the project became unneeded with the new layout: `eco/second_stepping.patch` and `flow/respin.tcl` make the second stepping on it.
+
+Commit 524b76e adds a check of the register handshake to the bench: outside a register-port reset, `csr_ack` may fall only at a rising edge of `clk_csr` that takes `csr_req` low, in every run, and `regs` holds the request for one to four cycles after the acknowledge.
+R57 built that commit in one piece from a fresh clone with `make signoff THREADS=12 RECORD=1` and repeated R52's stages and R56's sign-off figures to the last digit in both revisions, with the new check passing on the RTL and on the synthesized and final netlists of both (record `runs/r57_handshake_bench_build.rst`).
 
 Release 1.6 was commit 90ef761 (R54, -0.088 ns on 16 endpoints, TNS -0.52 ns, in the base and -0.086 ns in the respin; the mended RTL's first layout, built by R52; R53 locked the rounding cluster before the tree instead and read -0.485 ns at the routed repair).
 Release 1.5 was commit 2e7a7ba (R51, -0.070 ns on 12 endpoints in the base, -0.066 ns in the respin; its routed repair was continued in sessions of its own from saved databases).
@@ -43,7 +46,7 @@ Slack figures are at sign-off, on extracted parasitics.
 | Target | Specification | Base | Second stepping |
 | --- | --- | --- | --- |
 | Throughput of the sustained workload | at least 139.5 Mb/s | 139.77 Mb/s (`bench`) | 139.77 Mb/s on the patched RTL (`bench`) |
-| Bench runs on RTL and netlists | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and final netlists (`bench`, `gatesim`) | 16 of 16 on the patched RTL, 24 of 24 on its synthesized and final netlists |
+| Bench runs on RTL and netlists | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and final netlists (`bench`, `gatesim`); the same in R57 with the bench of commit 524b76e | 16 of 16 on the patched RTL, 24 of 24 on its synthesized and final netlists; the same in R57 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% (`mutants`); the three survivors cannot show at the ports, as the bench notes explain | 86.7%, 95% on the patched RTL |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.3% of branches (`coverage`), also in CI | 99.4%, 98.3% on the patched RTL |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass; equivalence against the flow's synthesis of the patched RTL |
